@@ -170,10 +170,13 @@ Sizing parameter
 clusters in one event. The RTL default is the value that the block is built
 with. ``LATENCY_MIN`` follows from it:
 
-``LATENCY_MIN = 29 + 12 x SEED_DEPTH + P``, with ``P = 5``
+``LATENCY_MIN = 29 + 12 x SEED_DEPTH + P``, with ``P = 6``
 
-where ``P`` is the number of register stages from a cluster lane's input
-register to ``cl_data``. At ``SEED_DEPTH = 24`` the least latency is 322.
+where ``P`` counts the registers that the last seed of a full list passes
+after its reads are scheduled: the owner-test register ahead of the reads,
+the lane input register, the product, the accumulator, the record buffer and
+``cl_data``. The block is built with ``SEED_DEPTH = 16``, which gives a least
+latency of 227.
 
 Trigger cell word
 -----------------
