@@ -1,0 +1,44 @@
+# Tool commands of the flow
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 3600
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(SYNTH_TOOL) --version
+
+# Layout: $(call PNR_RUN,script,log), or PNR_BATCH followed by a script
+PNR_TOOL := laypnr
+PNR_BATCH = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
+PNR_RUN = $(PNR_BATCH) -log $(2) $(1)
+PNR_VERSION = $(PNR_TOOL) --version
+
+# Simulation
+SIM_TOOL := poppy
+SIM_VERSION = $(SIM_TOOL) --version
+
+# Equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_VERSION = $(EQUIV_TOOL) --version
+EQUIV_JOB = $(PYTHON) tools/equivalence_job.py
+
+# Equivalence of the placed netlist and the RTL, run in the real folder $(EQUIV_DIR) with its inputs in in/
+define EQUIV_CHECK
+@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+@cp -r $(OUT)/synth/stages $(EQUIV_DIR)/in/stages
+@$(PYTHON) scripts/remove_port.py --port scan_out $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v
+@libs="$(realpath $(LAYOUT_LIBS)) $$(awk '!/^#/ {print $$3}' $(MACRO_LIST))"; \
+  $(SYNTH_TOOL) ref --top $(TOP) $$(for lib in $$libs; do printf -- '--lib %s ' $$lib; done) \
+    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
+    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }; \
+  $(EQUIV_JOB) --out $(EQUIV_DIR)/job.yaml --top $(TOP) --reference in/ref.v --netlist in/net.v \
+    --hints in/stages --libs $$libs --clocks clk pclk --constants scan_en=0 \
+    --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+@cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; \
+  echo "equivalence: exit $$status (0 equal, 1 not equal, 2 no answer, 3 to 5 refused or not run)"; exit $$status
+endef
