@@ -1,0 +1,40 @@
+# Build of Combahee-CLU
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/tb.mk
+
+.DEFAULT_GOAL := help
+
+.PHONY: help flow checks ci tool-versions
+
+help:
+	@echo "make platform                  macro library of the release in build/platform"
+	@echo "make synth                     netlist and cell counts in $(OUT)/synth"
+	@echo "make floorplan                 outline, macros, pins, taps, grid and scan flops"
+	@echo "make place                     placed design, scan chains and timing reports"
+	@echo "make image                     picture of the placed layout in $(PLACED_IMAGE)"
+	@echo "make flow                      placement and its picture"
+	@echo "make equivalence               placed netlist against the RTL"
+	@echo "make check-platform            withdrawn macro shapes stay out of the library"
+	@echo "make check-floorplan           placed design against the floorplan and scan plan"
+	@echo "make check-floorplan-selftest  the floorplan check on the bad inputs of tests/cases/floorplan"
+	@echo "make check-layout-selftest     the flow's own layout checks on bad inputs"
+	@echo "make check-vt                  SLVT share of the placed design"
+	@echo "make checks                    all checks of the layout flow"
+	@echo "make ci                        the checks of continuous integration"
+	@echo "make tool-versions             versions of the tools, as tools/README.rst lists them"
+
+flow: place image
+
+checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftest check-layout-selftest \
+  check-vt equivalence
+
+ci: checks model-test bench ring
+
+tool-versions:
+	@$(SYNTH_VERSION)
+	@$(PNR_VERSION)
+	@$(SIM_VERSION)
+	@$(EQUIV_VERSION)
+	@echo "OpenROAD $$($(OPENROAD) -version 2>&1 | tail -1)"

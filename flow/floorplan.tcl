@@ -1,0 +1,114 @@
+# Floorplan of clu
+
+source flow/settings.tcl
+source flow/read_libraries.tcl
+source flow/layout_checks.tcl
+
+# Read the synthesized netlist
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(FUNC_SDC)
+source flow/layer_rc.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir [file dirname $::env(FLOORPLAN_DB)]
+
+# Read the synchronizer instances, which keep plain flops
+set sync_prefixes {}
+set sync_file [open $::env(SYNC_LIST)]
+foreach line [split [read $sync_file] "\n"] {
+  if {[llength $line] > 0} {
+    lappend sync_prefixes "[lindex $line 0]."
+  }
+}
+close $sync_file
+
+# Find the flops that take a scan twin
+lassign $scan_flop_map plain_flop scan_flop
+set scan_flops {}
+set sync_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp "^${plain_flop}_ASAP7_75t_(R|L|SL)\$" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set in_sync 0
+  foreach prefix $sync_prefixes {
+    if {[string first $prefix $name] == 0} {
+      set in_sync 1
+      break
+    }
+  }
+  if {$in_sync} {
+    incr sync_flops
+  } else {
+    lappend scan_flops $inst
+  }
+}
+puts "floorplan: [llength $scan_flops] flops to swap, $sync_flops synchronizer flops kept plain"
+
+# Sum the cell area after the scan swap
+set plain_master [$db findMaster ${plain_flop}_ASAP7_75t_R]
+set scan_master [$db findMaster ${scan_flop}_ASAP7_75t_R]
+set scan_growth [expr {([$scan_master getWidth] - [$plain_master getWidth]) * [$scan_master getHeight] / double($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set cell_area [expr {$cell_area + [llength $scan_flops] * $scan_growth}]
+
+# Size the core for the target utilization
+set site NULL
+foreach lib [$db getLibs] {
+  if {[$lib findSite $site_name] ne "NULL"} {
+    set site [$lib findSite $site_name]
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {$core_area / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set outline [open $report_dir/outline.rpt w]
+puts $outline [format "cell_area_um2 %.3f" $cell_area]
+puts $outline [format "scan_growth_um2 %.4f" $scan_growth]
+puts $outline [format "scan_flops %d" [llength $scan_flops]]
+puts $outline [format "sync_flops %d" $sync_flops]
+puts $outline [format "macro_area_um2 %.3f" $macro_area]
+puts $outline [format "core_width_um %.3f" $core_width]
+puts $outline [format "core_height_um %.3f" $core_height]
+puts $outline [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $outline
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+source flow/macros.tcl
+source flow/taps.tcl
+source flow/power_grid.tcl
+source flow/pins.tcl
+source flow/scan_swap.tcl
+
+# Check the floorplan before it is written
+check_macros $block
+check_supplies $block
+
+write_db $::env(FLOORPLAN_DB)
+write_def $::env(FLOORPLAN_DEF)
+puts "floorplan: written $::env(FLOORPLAN_DB)"

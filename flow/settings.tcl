@@ -1,0 +1,64 @@
+# Layout settings of clu
+
+# Technology
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set buffer_master BUFx2_ASAP7_75t_R
+set layout_vts {R L SL}
+set macro_masters {fakeram7_128x64 fakeregfile_64x64}
+
+# Floorplan
+set core_utilization 0.52
+set aspect_ratio 1.6
+set core_margin 1.08
+set plan_width 235.0
+set fifo_master fakeregfile_64x64
+set fifo_pattern {u_rx_align([0-3])\.u_fifo\.}
+set store_master fakeram7_128x64
+set store_pattern {u_cell_store\.bank([0-3])_event([01])_half([01])\.}
+set store_west 95.0
+set store_east 195.0
+set store_channel 8.0
+set macro_orient MY
+set binner_band 80.0
+set east_zone 40.0
+set halo_x 0.54
+set halo_y 0.54
+
+# Pins
+set pin_hor_layer M6
+set pin_ver_layer M5
+set halo_pin_band 30.0
+
+# Taps
+set tap_distance 25
+set tap_reach 30.0
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 21.6
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_flop_map {DFFHQNx1 SDFHx1}
+set clk_chains 15
+set pclk_chain 15
+set scan_enable_port scan_en
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.65
+set place_dont_use {*_SL SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}

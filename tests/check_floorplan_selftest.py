@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Bad-input test of the floorplan check."""
+
+import argparse
+import fnmatch
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# Check results as the floorplan check prints them
+RESULT = re.compile(r"^(pass|FAIL)\s+(.+?)\s{2,}")
+
+
+def run_check(command):
+    result = subprocess.run(command, capture_output=True, text=True)
+    statuses = {}
+    for line in result.stdout.splitlines():
+        match = RESULT.match(line)
+        if match:
+            statuses[match.group(2).strip()] = match.group(1)
+    return result.returncode, statuses, result.stdout
+
+
+def component_lines(text, pattern, master="*"):
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    lines = section.group(1).splitlines()
+    return [line for line in lines if line.strip().startswith("- ")
+            and fnmatch.fnmatchcase(line.split()[1].replace("\\", ""), pattern)
+            and fnmatch.fnmatchcase(line.split()[2], master)]
+
+
+def edit_placed(text, case):
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    if case["edit"] == "move_pin":
+        entry = re.search(rf"^    - {re.escape(case['name'])} \+ NET.*?\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.S | re.M)
+        if not entry:
+            sys.exit(f"selftest: no pin {case['name']}")
+        x = {"west": die[0], "east": die[2]}.get(case["edge"], int(entry.group(1)))
+        y = {"south": die[1], "north": die[3]}.get(case["edge"], int(entry.group(2)))
+        old = entry.group(0)
+        new = old[: entry.start(1) - entry.start(0)] + f"{x} {y}" + old[entry.end(2) - entry.start(0):]
+        return text.replace(old, new, 1)
+    if case["edit"] == "orient_component":
+        line = component_lines(text, case["name"], case["master"])[0]
+        return text.replace(line, re.sub(r"\) \S+ ;$", f") {case['orient']} ;", line), 1)
+    if case["edit"] == "move_into_keepout":
+        macro = component_lines(text, case["name"], case["master"])[0]
+        x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", macro).groups())
+        mover = component_lines(text, "*", case["mover"])[0]
+        return text.replace(mover, re.sub(r"\( -?\d+ -?\d+ \)", f"( {x + 8500} {y + 1080} )", mover), 1)
+    sys.exit(f"selftest: unknown edit {case['edit']}")
+
+
+def edit_chains(text, case):
+    lines = text.splitlines()
+    source = next(index for index, line in enumerate(lines) if line.split()[:1] == [str(case["from_chain"])])
+    target_positions = [int(line.split()[1]) for line in lines if line.split()[:1] == [str(case["to_chain"])]]
+    words = lines.pop(source).split()
+    last_target = max(index for index, line in enumerate(lines) if line.split()[:1] == [str(case["to_chain"])])
+    lines.insert(last_target + 1, f"{case['to_chain']} {max(target_positions) + 1} {words[2]} {words[3]}")
+    renumbered = []
+    position = 0
+    for line in lines:
+        if line.split()[:1] == [str(case["from_chain"])]:
+            words = line.split()
+            renumbered.append(f"{words[0]} {position} {words[2]} {words[3]}")
+            position += 1
+        else:
+            renumbered.append(line)
+    return "\n".join(renumbered) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", required=True, help="folder of bad-input cases")
+    parser.add_argument("--work", required=True, help="scratch folder for edited inputs")
+    parser.add_argument("check", nargs=argparse.REMAINDER, help="-- command of the check, with --placed and --chains")
+    args = parser.parse_args()
+
+    command = args.check[1:] if args.check[:1] == ["--"] else args.check
+    placed = Path(command[command.index("--placed") + 1])
+    chains = Path(command[command.index("--chains") + 1])
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Run the check on the design as built
+    print("selftest: floorplan check on the design as built", flush=True)
+    code, clean, output = run_check(command)
+    if not clean:
+        print(output)
+        sys.exit("selftest: the check gave no results on the design as built")
+
+    # Run it on each bad input and expect the named check to fail
+    cases = sorted(Path(args.cases).glob("*.json"))
+    if not cases:
+        sys.exit(f"selftest: no cases in {args.cases}")
+    misses = 0
+    for path in cases:
+        case = json.loads(path.read_text())
+        name = case["check"]
+        if clean.get(name) != "pass":
+            print(f"MISS  {path.name}: '{name}' does not pass on the design as built, so the case decides nothing")
+            misses += 1
+            continue
+        edited = list(command)
+        if case["file"] == "placed":
+            target = work / f"{path.stem}.def"
+            target.write_text(edit_placed(placed.read_text(), case))
+            edited[edited.index("--placed") + 1] = str(target)
+        else:
+            target = work / f"{path.stem}.txt"
+            target.write_text(edit_chains(chains.read_text(), case))
+            edited[edited.index("--chains") + 1] = str(target)
+        code, statuses, output = run_check(edited)
+        if code == 1 and statuses.get(name) == "FAIL":
+            print(f"pass  {path.name}: {case['description']}: '{name}' fails as it should")
+        else:
+            print(f"MISS  {path.name}: {case['description']}: exit {code}, '{name}' {statuses.get(name, 'not reported')}")
+            misses += 1
+    print(f"selftest: {len(cases) - misses} of {len(cases)} bad inputs caught")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
