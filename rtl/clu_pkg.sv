@@ -2,7 +2,7 @@
 
 package clu_pkg;
 
-  // Lane stages up to cl_data
+  // Stages from the owner test to cl_data
   localparam int P = 6;
 
   // Latency range

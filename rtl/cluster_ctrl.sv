@@ -74,6 +74,22 @@ module cluster_ctrl #(
   logic        last_input;
   logic        last_product;
 
+  // Compare energies in groups of four bits, so that the comparison is a
+  // tree and not the chain that synthesis builds for a wide '>'. It is the
+  // deepest part of the owner test. A tie counts as above when tie is 1.
+  function automatic logic above(input logic [15:0] energy, input logic [15:0] other, input logic tie);
+    logic [3:0] group_above;
+    logic [3:0] group_equal;
+    for (int group = 0; group < 4; group++) begin
+      group_above[group] = energy[4*group +: 4] > other[4*group +: 4];
+      group_equal[group] = energy[4*group +: 4] == other[4*group +: 4];
+    end
+    above = group_above[3]
+        || group_equal[3] && group_above[2]
+        || group_equal[3] && group_equal[2] && group_above[1]
+        || group_equal[3] && group_equal[2] && group_equal[1] && (group_above[0] || group_equal[0] && tie);
+  endfunction
+
   // Test seed 0 when the list is final in T+28, and each later seed in the
   // last issue cycle of the seed before it
   assign seed_end = read_step == LAST_READ;
@@ -160,8 +176,8 @@ module cluster_ctrl #(
     // Higher, or equal and earlier in the list, which the seed's own entry
     // never is. The energy is compared with seed 0 and with the held seed
     // apart, so that the choice does not wait for a select of wide fan-out.
-    assign above_first = energy > list_energy[15:0];
-    assign above_held = {energy, held_earlier[entry]} > {held_energy, 1'b0};
+    assign above_first = above(energy, list_energy[15:0], 1'b0);
+    assign above_held = above(energy, held_energy, held_earlier[entry]);
     assign stronger = 5'(entry) < list_count && (busy ? above_held : above_first);
 
     for (genvar bin = 0; bin < 9; bin++) begin : g_bin
