@@ -69,7 +69,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,1215 @@
+#!/usr/bin/env python3
+# Combahee-CLU test vector generator
+
+import argparse
+import random
+import re
+import sys
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import clu_model as model
+from clu_model import Cell, Config, HaloWord, NORTH, SOUTH, SECTORS
+
+GENERATOR = "model/gen_vectors.py"
+
+# Entry kinds of a vector file
+END = 0
+SETUP = 1
+STREAM = 2
+HALO_RX = 3
+EXPECT_CL = 4
+EXPECT_HALO = 5
+APB = 6
+RESET = 7
+MARK = 8
+
+RST_N = 0
+PRESETN = 1
+
+# Register map
+ID = 0x000
+CELL_THRESHOLD = 0x004
+SEED_THRESHOLD = 0x008
+LATENCY = 0x00C
+CONTROL = 0x010
+STATUS = 0x014
+COUNTER_ADDRESS = {name: 0x100 + 4 * index for index, name in enumerate(model.COUNTER_NAMES)}
+COUNTER_AT = {address: name for name, address in COUNTER_ADDRESS.items()}
+IMMEDIATE = (ID, CELL_THRESHOLD, SEED_THRESHOLD, LATENCY, CONTROL)
+DEFAULT_REGISTERS = {"cell": 0x0004, "seed": 0x0040, "latency": model.LATENCY_MAX}
+
+# Schedule of a run
+RELEASE = 8
+BOOT_READY = 400
+FIRST_EVENT = 420
+WRITE_SPACING = 25
+COUNTER_SPACING = 80
+COUNTER_DEADLINE = 400
+ACCESS_DEADLINE = 1000
+TAIL = 40
+
+
+def id_value(sector):
+    return model.SEED_DEPTH | model.LATENCY_MIN << 8 | sector << 24
+
+
+@dataclass
+class ApbOp:
+    cycle: int
+    unit: int
+    write: bool
+    address: int
+    wdata: int = 0
+    poll: bool = False
+    either: bool = False
+    first: bool = False
+    mask: int = 0xFFFFFFFF
+    expect: int = 0
+    slverr: int = 0
+    deadline: int = ACCESS_DEADLINE
+    counter: str = None
+
+    def pack(self):
+        payload = (int(self.write) << 127
+                   | int(self.poll) << 126
+                   | int(self.either) << 125
+                   | int(self.first) << 124
+                   | (self.address & 0xFFF) << 112
+                   | (self.wdata & 0xFFFFFFFF) << 80
+                   | (self.expect & 0xFFFFFFFF) << 48
+                   | (self.mask & 0xFFFFFFFF) << 16
+                   | self.slverr << 15)
+        return entry(APB, self.cycle, payload, unit=self.unit, aux=self.deadline)
+
+
+def entry(kind, cycle, payload, unit=0, aux=0):
+    assert 0 <= cycle < 1 << 32 and 0 <= aux < 1 << 25 and 0 <= payload < 1 << 128
+    return (kind, cycle, kind << 188 | unit << 185 | aux << 160 | cycle << 128 | payload)
+
+
+# Register file of the APB side
+
+def register_write(registers, address, data):
+    """Returns (slverr, clear) and updates the registers of an accepted write."""
+    address &= 0xFFC
+    if address == CELL_THRESHOLD:
+        registers["cell"] = data & 0xFFFF
+    elif address == SEED_THRESHOLD:
+        registers["seed"] = data & 0xFFFF
+    elif address == LATENCY:
+        latency = data & 0x3FF
+        if not model.LATENCY_MIN <= latency <= model.LATENCY_MAX:
+            return 1, False
+        registers["latency"] = latency
+    elif address == CONTROL:
+        return 0, bool(data & 1)
+    else:
+        return 1, False
+    return 0, False
+
+
+def register_read(registers, address, sector):
+    """Returns (rdata, slverr), or the counter's name for a counter read."""
+    address &= 0xFFC
+    if address == ID:
+        return id_value(sector), 0
+    if address == CELL_THRESHOLD:
+        return registers["cell"], 0
+    if address == SEED_THRESHOLD:
+        return registers["seed"], 0
+    if address == LATENCY:
+        return registers["latency"], 0
+    if address in COUNTER_AT:
+        return COUNTER_AT[address]
+    assert address != STATUS, "STATUS is read by a poll"
+    return 0, 1
+
+
+def config_of(registers):
+    return Config(registers["cell"], registers["seed"], registers["latency"])
+
+
+# Cell patterns
+
+def make_cells(rng, bins):
+    """Cells with random positions inside their bins, from {(row, column): [energy]}."""
+    cells = []
+    for (row, column), energies in bins.items():
+        for energy in energies:
+            cells.append(Cell(energy, row * 16 + rng.randrange(16), column * 16 + rng.randrange(16),
+                              rng.randrange(64)))
+    return cells
+
+
+def split(rng, total, parts):
+    cuts = sorted(rng.randint(0, total) for _ in range(parts - 1))
+    edges = [0] + cuts + [total]
+    return [edges[index + 1] - edges[index] for index in range(parts)]
+
+
+def lattice_centres(rng, count, offset=None):
+    """Seed candidates three bins apart, so that no two windows share a bin."""
+    if offset is None:
+        offset = (rng.randrange(3), rng.randrange(3))
+    spots = [(row, column) for row in range(offset[0], model.ROWS, 3)
+             for column in range(offset[1], model.COLUMNS, 3)]
+    rng.shuffle(spots)
+    return spots[:count]
+
+
+def scattered_centres(rng, count, spacing=2):
+    chosen = []
+    for _ in range(count * 40):
+        spot = (rng.randrange(model.ROWS), rng.randrange(model.COLUMNS))
+        if all(max(abs(spot[0] - other[0]), abs(spot[1] - other[1])) >= spacing for other in chosen):
+            chosen.append(spot)
+        if len(chosen) == count:
+            break
+    return chosen
+
+
+def shower_bins(rng, centres, low=300, high=12000, cells=(1, 3), spread=0.6):
+    bins = {}
+    for row, column in centres:
+        peak = rng.randint(low, high)
+        count = rng.randint(*cells)
+        bins.setdefault((row, column), []).extend(max(1, part) for part in split(rng, peak, count))
+        for dr in (-1, 0, 1):
+            for dc in (-1, 0, 1):
+                spot = (row + dr, column + dc)
+                if (dr, dc) == (0, 0) or not model.inside(spot) or rng.random() < 0.35:
+                    continue
+                energy = rng.randint(peak // 20, int(peak * spread * 0.5))
+                bins.setdefault(spot, []).extend(max(1, part) for part in split(rng, energy, rng.randint(1, 2)))
+    return bins
+
+
+def noise_bins(rng, count, top):
+    bins = {}
+    for _ in range(count):
+        spot = (rng.randrange(model.ROWS), rng.randrange(model.COLUMNS))
+        bins.setdefault(spot, []).append(rng.randint(0, top))
+    return bins
+
+
+def trim(cells, per_stream):
+    """Keeps at most per_stream cells of each stream."""
+    kept = []
+    counts = [0] * model.STREAMS
+    for cell in cells:
+        if counts[cell.column & 3] < per_stream:
+            counts[cell.column & 3] += 1
+            kept.append(cell)
+    return kept
+
+
+def merge(*patterns):
+    bins = {}
+    for pattern in patterns:
+        for spot, energies in pattern.items():
+            bins.setdefault(spot, []).extend(energies)
+    return bins
+
+
+# Scenario
+
+class Scenario:
+    def __init__(self, name, dut, seed, ring=False):
+        self.name = name
+        self.dut = dut
+        self.ring = ring
+        self.rng = random.Random(seed)
+        self.units = list(range(SECTORS)) if ring else [dut]
+        self.words = {sector: [] for sector in range(SECTORS)}
+        self.configs = {sector: [(0, Config())] for sector in range(SECTORS)}
+        self.blind = {sector: [] for sector in range(SECTORS)}
+        self.resets = {sector: [] for sector in range(SECTORS)}
+        self.clears = {sector: [] for sector in range(SECTORS)}
+        self.overrides = {sector: {} for sector in range(SECTORS)}
+        self.unsure = {sector: [] for sector in range(SECTORS)}
+        self.registers = {unit: dict(DEFAULT_REGISTERS) for unit in self.units}
+        self.ops = []
+        self.reset_entries = []
+        self.sustained = False
+        self.test_mode = False
+        self.tag = seed * 97 % 3564
+        self.notes = []
+        self.quiet_spans = []
+
+    def unit_index(self, sector):
+        return sector if self.ring else 0
+
+    # Resets and boot
+    def boot(self):
+        for unit in self.units:
+            self.reset_entries += [(RELEASE, RST_N, 1, unit), (RELEASE, PRESETN, 1, unit)]
+            self.resets[unit].append((0, BOOT_READY))
+            self.unsure[unit].append((RELEASE, BOOT_READY))
+        for unit in self.units:
+            self.poll(RELEASE + 2, unit, mask=0x3, value=0, deadline=BOOT_READY)
+        for unit in self.units:
+            self.read(RELEASE + 4, unit, ID, first=True)
+
+    def core_reset(self, fall, rise, ready):
+        unit = self.dut
+        self.reset_entries += [(fall, RST_N, 0, unit), (rise, RST_N, 1, unit)]
+        self.resets[unit].append((fall, ready))
+        self.unsure[unit].append((rise + 2, ready))
+        self.configs[unit].append((ready, config_of(self.registers[unit])))
+
+    def hold_write(self, cycle, address, data):
+        """A configuration write while the core is in reset, taken by the core when it is ready."""
+        unit = self.dut
+        fall, ready = self.resets[unit][-1]
+        assert fall <= cycle < ready
+        slverr, clear = register_write(self.registers[unit], address, data)
+        assert not slverr and not clear
+        self._add(ApbOp(cycle, self.unit_index(unit), True, address, data, first=True))
+        self.configs[unit] = [item for item in self.configs[unit] if item[0] != ready]
+        self.configs[unit].append((ready, config_of(self.registers[unit])))
+
+    def apb_reset(self, fall, rise, deadline):
+        unit = self.dut
+        self.reset_entries += [(fall, PRESETN, 0, unit), (rise, PRESETN, 1, unit)]
+        self.registers[unit] = dict(DEFAULT_REGISTERS)
+        self.blind[unit].append((fall, deadline))
+        self.configs[unit].append((deadline, config_of(self.registers[unit])))
+
+    # APB accesses
+    def _add(self, op):
+        assert not self.ops or op.cycle >= self.ops[-1].cycle, "APB accesses out of order"
+        self.ops.append(op)
+        return op
+
+    def read(self, cycle, unit, address, first=False, either=False, deadline=ACCESS_DEADLINE):
+        result = register_read(self.registers[unit], address, unit)
+        op = ApbOp(cycle, self.unit_index(unit), False, address, first=first, either=either, deadline=deadline)
+        if isinstance(result, str):
+            op.counter = result
+            op.deadline = COUNTER_DEADLINE
+            op.first = False
+        else:
+            op.expect, op.slverr = result
+        return self._add(op)
+
+    def write(self, cycle, unit, address, data):
+        """A write that changes nothing, such as a refused one."""
+        registers = dict(self.registers[unit])
+        slverr, clear = register_write(registers, address, data)
+        assert registers == self.registers[unit] and not clear, "use configure() or clear_counters()"
+        first = address & 0xFFC in IMMEDIATE
+        return self._add(ApbOp(cycle, self.unit_index(unit), True, address, data, first=first, slverr=slverr))
+
+    def poll(self, cycle, unit, mask, value, deadline):
+        return self._add(ApbOp(cycle, self.unit_index(unit), False, STATUS, poll=True, mask=mask,
+                               expect=value, deadline=deadline - cycle))
+
+    def configure(self, cycle, deadline, writes, chip_wide=True):
+        """Writes configuration registers and waits for the transfer to reach the core."""
+        unit = self.dut
+        registers = self.registers[unit]
+        at = cycle
+        for address, data in writes:
+            slverr, clear = register_write(registers, address, data)
+            assert not clear
+            self._add(ApbOp(at, self.unit_index(unit), True, address, data, first=True, slverr=slverr))
+            at += WRITE_SPACING
+        self.poll(at, unit, mask=0x1, value=0, deadline=deadline)
+        sectors = range(SECTORS) if chip_wide else [unit]
+        for sector in sectors:
+            self.blind[sector].append((cycle, deadline))
+            self.configs[sector].append((deadline, config_of(registers)))
+
+    def clear_counters(self, cycle, deadline):
+        unit = self.dut
+        self._add(ApbOp(cycle, self.unit_index(unit), True, CONTROL, 1, first=True))
+        self.poll(cycle + WRITE_SPACING, unit, mask=0x1, value=0, deadline=deadline)
+        self.clears[unit].append(cycle)
+        self.quiet_spans.append((unit, cycle, deadline))
+
+    def read_counters(self, cycle, unit=None):
+        units = self.units if unit is None else [unit]
+        for each in units:
+            for name in model.COUNTER_NAMES:
+                self.read(cycle, each, COUNTER_ADDRESS[name])
+                cycle += COUNTER_SPACING
+        return cycle
+
+    # Streams
+    def next_tag(self):
+        self.tag = (self.tag + self.rng.randint(1, 40)) % 3564
+        return self.tag
+
+    def event(self, base, cells, offsets=(0, 0, 0, 0), sector_offsets=None, missing=None, tags=None,
+              tag=None, wrong=None, placements=None, junk=False):
+        """Sends one event on every sector's four streams, each frame starting at base + offset."""
+        tag = self.next_tag() if tag is None else tag
+        sector_offsets = sector_offsets or {}
+        missing = missing or {}
+        tags = tags or {}
+        wrong = wrong or {}
+        placements = placements or {}
+        starts = {}
+        for sector in range(SECTORS):
+            streams = {stream: [] for stream in range(model.STREAMS)}
+            for cell in cells.get(sector, []):
+                streams[cell.column & 3].append(cell)
+            for stream, cell in wrong.get(sector, []):
+                streams[stream].append(cell)
+            shift = sector_offsets.get(sector, offsets)
+            starts[sector] = {}
+            for stream in range(model.STREAMS):
+                if stream in missing.get(sector, ()):
+                    continue
+                soe = base + shift[stream]
+                starts[sector][stream] = soe
+                fixed = placements.get(sector, {}).get(stream)
+                slots = fixed if fixed is not None else self._place(streams[stream])
+                self._frame(sector, stream, soe, tags.get((sector, stream), tag), slots, junk)
+        return starts
+
+    def _place(self, cells):
+        assert len(cells) <= model.FRAME_CYCLES
+        order = list(cells)
+        self.rng.shuffle(order)
+        cycles = sorted(self.rng.sample(range(model.FRAME_CYCLES), len(order)))
+        return list(zip(cycles, order))
+
+    def _frame(self, sector, stream, soe, tag, slots, junk):
+        by_cycle = dict(slots)
+        assert len(by_cycle) == len(slots), "two cells in one frame cycle"
+        for offset in range(model.FRAME_CYCLES):
+            cell = by_cycle.get(offset)
+            first = offset == 0
+            if cell is None and not first and not (junk and self.rng.random() < 0.2):
+                continue
+            bx = tag if first else (self.rng.randrange(4096) if junk else 0)
+            if cell is not None:
+                data = model.cell_word(cell.energy, cell.rz, cell.phi, cell.layer,
+                                       self.rng.randrange(1 << 26))
+                valid = 1
+            else:
+                data = self.rng.randrange(1 << 64) if junk else 0
+                valid = 0
+            self.words[sector].append(model.StreamWord(soe + offset, stream, valid, int(first), bx, data))
+
+    def stray(self, sector, stream, cycle, cell):
+        """A valid word outside every frame."""
+        data = model.cell_word(cell.energy, cell.rz, cell.phi, cell.layer)
+        self.words[sector].append(model.StreamWord(cycle, stream, 1, 0, 0, data))
+
+    def bare_start(self, sector, stream, cycle, tag):
+        """A start of event on a word that the stream sends anyway, or on an empty one."""
+        words = self.words[sector]
+        for index, word in enumerate(words):
+            if word.cycle == cycle and word.stream == stream:
+                words[index] = replace(word, soe=1, bx=tag)
+                return
+        words.append(model.StreamWord(cycle, stream, 0, 1, tag, 0))
+
+    # Model run and checks
+    def run(self):
+        inputs = []
+        for sector in range(SECTORS):
+            inputs.append(model.SectorInput(
+                sector=sector, words=self.words[sector], configs=self.configs[sector],
+                config_blind=self.blind[sector], resets=self.resets[sector],
+                clears=self.clears[sector], halo_overrides=self.overrides[sector]))
+        self.model = model.Ring(inputs).run()
+        self._check_inputs()
+        return self.model
+
+    def _check_inputs(self):
+        for unit in self.units:
+            events = self.model.events[unit]
+            for first, last in self.unsure[unit]:
+                for word in self.words[unit]:
+                    assert not (word.soe and first <= word.cycle < last), \
+                        f"{self.name}: start of event at {word.cycle} while the core may be waiting for its configuration"
+            taken_frames = {(event.soe[stream], stream) for event in events for stream in range(model.STREAMS)}
+            for stream in range(model.STREAMS):
+                mine = sorted((word for word in self.words[unit] if word.stream == stream), key=lambda w: w.cycle)
+                loose = [word.cycle for word in mine if word.soe and (word.cycle, stream) not in taken_frames
+                         and not any(fall <= word.cycle < ready for fall, ready in self.resets[unit])]
+                for start in loose:
+                    inside = [word for word in mine if start <= word.cycle < start + model.FRAME_CYCLES and word.valid]
+                    counts = {}
+                    for word in inside:
+                        cell = Cell.from_word(word.data)
+                        assert cell.phi >> 4 & 3 == stream, \
+                            f"{self.name}: wrong-stream cell in the frame of a discarded event at {word.cycle}"
+                        counts[(cell.row, cell.column)] = counts.get((cell.row, cell.column), 0) + 1
+                    assert max(counts.values(), default=0) <= model.BIN_SLOTS, \
+                        f"{self.name}: full bin in the frame of a discarded event at {start}"
+            for event in events:
+                for stream in range(model.STREAMS):
+                    begin = event.soe[stream]
+                    for word in self.words[unit]:
+                        if word.stream == stream and word.valid and begin <= word.cycle < begin + model.FRAME_CYCLES:
+                            cell = Cell.from_word(word.data)
+                            if cell.phi >> 4 & 3 != stream:
+                                assert cell.energy >= event.config.cell_threshold, \
+                                    f"{self.name}: wrong-stream cell below the threshold at {word.cycle}"
+
+    def quiet(self, unit, first, last):
+        for begin, end in self.model.activity(unit):
+            if not (end + 2 < first or last < begin - 2):
+                return False
+        return True
+
+    # Output
+    def emit(self, folder):
+        ring = self.model
+        rows = []
+        records = 0
+        events = 0
+        for unit in self.units:
+            index = self.unit_index(unit)
+            rows.append(entry(SETUP, 0, int(self.test_mode) << 3 | unit, unit=index))
+
+            # Streams
+            for word in self.words[unit]:
+                payload = word.stream << 78 | word.valid << 77 | word.soe << 76 | word.bx << 64 | word.data
+                rows.append(entry(STREAM, word.cycle, payload, unit=index))
+
+            # Event marks and records
+            numbers = {}
+            for event in ring.events[unit]:
+                if event.alive(event.T):
+                    numbers[id(event)] = events
+                    rows.append(entry(MARK, event.T, int(self.sustained), unit=index, aux=events))
+                    events += 1
+            for cycle, cluster, event in ring.records(unit):
+                last = int(cycle == event.T + event.config.latency)
+                aux = numbers[id(event)] | last << 16
+                rows.append(entry(EXPECT_CL, cycle, cluster.pack(), unit=index, aux=aux))
+                records += 1
+
+            # Halo words
+            for side in (NORTH, SOUTH):
+                for cycle, word in sorted(ring.tx[(unit, side)].items()):
+                    if word.pack():
+                        rows.append(entry(EXPECT_HALO, cycle, side << 32 | word.pack(), unit=index))
+                if not self.ring:
+                    source = (model.north_of(unit), SOUTH) if side == NORTH else (model.south_of(unit), NORTH)
+                    cycles = set(ring.tx[source]) | {cycle for (at, cycle) in self.overrides[unit] if at == side}
+                    for cycle in sorted(cycles):
+                        word = ring.received(unit, side, cycle)
+                        if word.pack():
+                            rows.append(entry(HALO_RX, cycle, side << 32 | word.pack(), unit=index))
+
+        # APB accesses with the counters filled in
+        for op in self.ops:
+            unit = op.unit if self.ring else self.dut
+            if op.counter and not op.either:
+                in_reset = any(fall <= op.cycle < ready for fall, ready in self.resets[unit])
+                if in_reset:
+                    op.expect, op.slverr = 0, 1
+                else:
+                    assert self.quiet(unit, op.cycle - 5, op.cycle + op.deadline), \
+                        f"{self.name}: counter read at {op.cycle} overlaps traffic"
+                    op.expect = ring.counter(unit, op.counter, op.cycle)
+            rows.append(op.pack())
+        for unit, first, last in self.quiet_spans:
+            assert self.quiet(unit, first, last), f"{self.name}: counter clear at {first} overlaps traffic"
+        for cycle, signal, level, unit in self.reset_entries:
+            rows.append(entry(RESET, cycle, level << 1 | signal, unit=self.unit_index(unit)))
+
+        last_cycle = max([row[1] for row in rows] + [op.cycle + 1 for op in self.ops])
+        rows.append(entry(END, last_cycle + TAIL, records))
+        rows.sort(key=lambda row: (row[1], row[0]))
+
+        path = Path(folder) / f"{self.name}.hex"
+        with open(path, "w") as out:
+            out.write(f"// Generated by {GENERATOR} ({self.command}); do not edit\n")
+            for note in self.notes:
+                out.write(f"// {note}\n")
+            for _, _, value in rows:
+                out.write(f"{value:048x}\n")
+        discards = sum(len(ring.discards[unit]) for unit in self.units)
+        print(f"{path}: {len(rows)} entries, {events} events, {discards} discards, "
+              f"{records} records, last cycle {last_cycle + TAIL}")
+        return path
+
+
+# Runs of the sign-off bench
+
+def full_event_cells(rng, seeds=30, noise=160, offset=None):
+    """One sector of a busy event: about `seeds` showers on the lattice and low noise."""
+    bins = merge(shower_bins(rng, lattice_centres(rng, seeds, offset)), noise_bins(rng, noise, 40))
+    return make_cells(rng, bins)
+
+
+def scenario_workload(seed=11):
+    for attempt in range(20):
+        scenario = Scenario("workload", dut=2, seed=seed + attempt)
+        scenario.sustained = True
+        scenario.notes.append("back-to-back events every 384 cycles with full seed lists, latency 448")
+        scenario.boot()
+        rng = scenario.rng
+        offsets = (0, 3, 9, 1)
+        base = FIRST_EVENT
+        for _ in range(16):
+            cells = {sector: full_event_cells(rng, noise=300) for sector in range(SECTORS)}
+            scenario.event(base, cells, offsets=offsets)
+            base += model.FRAME_CYCLES
+        ring = scenario.run()
+        if all(len(event.listed) == model.SEED_DEPTH for event in ring.events[2]):
+            break
+    end = max(event.last_activity() for event in ring.events[2]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+def scenario_random(seed, dut):
+    scenario = Scenario(f"random_{seed}", dut=dut, seed=1000 + seed)
+    scenario.notes.append(f"random events, skews, energies and thresholds, seed {seed}")
+    rng = scenario.rng
+    scenario.boot()
+    registers = [(CELL_THRESHOLD, rng.randint(0, 24)), (SEED_THRESHOLD, rng.randint(8, 400)),
+                 (LATENCY, rng.randint(model.LATENCY_MIN, model.LATENCY_MAX))]
+    scenario.configure(BOOT_READY - 200, BOOT_READY + 10, registers)
+    last_soe = [0] * 4
+    base = FIRST_EVENT + 20
+    for number in range(12):
+        offsets = [rng.randint(0, 48) for _ in range(4)]
+        low = min(offsets)
+        offsets = [offset - low for offset in offsets]
+        start = max(base, max(last_soe[stream] + model.FRAME_CYCLES - offsets[stream] for stream in range(4)))
+        start += rng.choice([0, 0, 0, rng.randint(1, 200)])
+        cells = {}
+        for sector in range(SECTORS):
+            showers = rng.randint(0, 32)
+            bins = merge(shower_bins(rng, scattered_centres(rng, showers), low=20, high=30000,
+                                     cells=(1, 4), spread=0.9),
+                         noise_bins(rng, rng.randint(0, 200), 80))
+            if rng.random() < 0.3:
+                spot = (rng.randrange(16), rng.randrange(16))
+                bins.setdefault(spot, []).extend(rng.randint(20000, 65535) for _ in range(rng.randint(3, 7)))
+            cells[sector] = trim(make_cells(rng, bins), 300)
+        wrong = {}
+        if rng.random() < 0.4:
+            stream = rng.randrange(4)
+            column = rng.choice([c for c in range(16) if c & 3 != stream])
+            wrong[dut] = [(stream, Cell(rng.randint(30, 3000), rng.randrange(256), column * 16 + 5, 7))]
+        starts = scenario.event(start, cells, offsets=tuple(offsets), wrong=wrong, junk=True)
+        for stream in range(4):
+            last_soe[stream] = starts[dut][stream]
+        take = start + max(offsets)
+        T = take + model.FRAME_CYCLES - 1
+        if rng.random() < 0.4:
+            side = rng.choice([NORTH, SOUTH])
+            step = rng.randrange(model.HALO_STEPS)
+            bad = HaloWord(valid=rng.randint(0, 1), step=(step + 1) % 32, energy=rng.randrange(1 << 16),
+                           seed=1, sector=rng.randrange(6))
+            scenario.overrides[dut][(side, T + model.HALO_START + step)] = bad
+        base = start + model.FRAME_CYCLES
+        if number == 5:
+            scenario.configure(take + 20, take + 300, [(SEED_THRESHOLD, rng.randint(8, 400)),
+                                                       (CELL_THRESHOLD, rng.randint(0, 24))])
+            base = max(base, take + 310)
+
+    # Junk halo words outside the steps
+    ring = scenario.run()
+    steps = set()
+    for event in ring.events[dut]:
+        steps |= set(range(event.T + model.HALO_START, event.T + model.HALO_START + model.HALO_STEPS))
+    for _ in range(60):
+        cycle = rng.randint(FIRST_EVENT, base)
+        if cycle not in steps:
+            word = HaloWord(1, rng.randrange(32), rng.randrange(1 << 16), rng.randint(0, 1), rng.randrange(8))
+            scenario.overrides[dut][(rng.choice([NORTH, SOUTH]), cycle)] = word
+    end = max(event.last_activity() for event in ring.events[dut]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+def scenario_limits(seed=31):
+    """Bin truncation, saturation, thresholds at their edges and seed-list overflow."""
+    scenario = Scenario("limits", dut=2, seed=seed)
+    scenario.notes.append("bin truncation, saturation, seed-list overflow with a shared boundary seed, "
+                          "seed energies one bit apart, every bin a seed at each power of two")
+    rng = scenario.rng
+    scenario.boot()
+    base = FIRST_EVENT
+
+    # Event 0: five and more cells in bins of every stream
+    bins = {
+        (2, 4): [1000, 900, 800, 700, 600],
+        (6, 5): [3000, 20, 30, 40, 50, 60, 70, 80],
+        (10, 6): [500, 400, 3, 300, 200, 100],
+        (13, 7): [2000, 2000, 2000, 2000, 2000, 2000, 2000],
+        (7, 12): [40000, 30000, 20000],
+        (3, 9): [4, 4, 4, 4, 4, 3, 3],
+        (11, 1): [64, 1, 2],
+        (11, 2): [64],
+    }
+    pattern = {2: make_cells(rng, bins)}
+    for sector in range(SECTORS):
+        if sector != 2:
+            pattern[sector] = full_event_cells(rng, seeds=8, noise=40)
+    scenario.event(base, pattern)
+    base += model.FRAME_CYCLES
+
+    # Event 1: more seeds than the list holds, the last one shared at the north edge
+    centres = [(row, column) for row in (0, 2, 4, 6, 8, 10, 12) for column in (1, 4, 7, 10, 13)]
+    bins = {spot: [rng.randint(200, 5000)] for spot in centres}
+    bins[(15, 15)] = [7777]
+    north = {(15, 0): [7777]}
+    pattern = {2: make_cells(rng, bins), 3: make_cells(rng, merge(north, noise_bins(rng, 20, 30)))}
+    for sector in (0, 1, 4, 5):
+        pattern[sector] = full_event_cells(rng, seeds=10, noise=40)
+    scenario.event(base, pattern)
+    base += model.FRAME_CYCLES
+
+    # Events 2 and 3: full showers with truncated neighbours
+    for _ in range(2):
+        pattern = {}
+        for sector in range(SECTORS):
+            bins = merge(shower_bins(rng, lattice_centres(rng, 30), cells=(3, 6)), noise_bins(rng, 80, 40))
+            pattern[sector] = make_cells(rng, bins)
+        scenario.event(base, pattern)
+        base += model.FRAME_CYCLES
+
+    # Seed pairs that share bins, the later one higher by one bit, each bit at each place of the list
+    spots = [(row, column) for row in (2, 6, 10, 14) for column in (1, 8)]
+    for lone in (False, True):
+        for rotation in range(16):
+            bins = {(0, 14): [0x1234]} if lone else {}
+            for index, (row, column) in enumerate(spots):
+                bit = (index + rotation) % 16
+                lower = 0x2000 if bit == 14 else 0x4000
+                bins[(row, column)] = [lower]
+                bins[(row, column + 2)] = [lower | 1 << bit]
+                bins[(row, column + 1)] = [5 + index]
+            scenario.event(base, {2: make_cells(rng, bins)})
+            base += model.FRAME_CYCLES
+
+    # Every bin at one power of two with the seed threshold there, so that each bin is a seed
+    for bit in range(16):
+        take = base - model.FRAME_CYCLES
+        scenario.configure(take + 10, base - 5, [(CELL_THRESHOLD, 0), (SEED_THRESHOLD, 1 << bit)])
+        bins = {(row, column): [1 << bit] for row in range(model.ROWS) for column in range(model.COLUMNS)}
+        scenario.event(base, {sector: make_cells(rng, bins) for sector in range(SECTORS)})
+        base += model.FRAME_CYCLES
+
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[2]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+def scenario_skew(seed=41):
+    """Stream skew at and beyond the window, missing streams, tag mismatches and repeats."""
+    scenario = Scenario("skew", dut=3, seed=seed)
+    scenario.notes.append("stream skew 48 and 49, missing stream, tag mismatch, repeated start, stray words")
+    rng = scenario.rng
+    scenario.boot()
+    slot = 460
+    base = FIRST_EVENT
+
+    def cells():
+        return {sector: full_event_cells(rng, seeds=12, noise=60) for sector in range(SECTORS)}
+
+    def light():
+        return {sector: make_cells(rng, shower_bins(rng, lattice_centres(rng, 6), cells=(1, 2)))
+                for sector in range(SECTORS)}
+
+    # Skew of exactly 48 is taken
+    scenario.event(base, cells(), offsets=(0, 48, 20, 5))
+    base += slot
+
+    # Skew of 49 fails at the 48th cycle and the late start opens a window of its own
+    scenario.event(base, light(), offsets=(0, 10, 49, 3))
+    base += slot
+
+    # Skew of 48 the other way round
+    scenario.event(base, cells(), offsets=(48, 0, 0, 47))
+    base += slot
+
+    # Stream 1 missing
+    scenario.event(base, light(), missing={sector: (1,) for sector in range(SECTORS)})
+    base += slot
+    scenario.event(base, cells(), offsets=(2, 0, 7, 7))
+    base += slot
+
+    # Tag mismatch on the last stream
+    tag = scenario.next_tag()
+    wrong_tag = {(sector, 2): (tag + 1) % 4096 for sector in range(SECTORS)}
+    scenario.event(base, light(), offsets=(0, 4, 30, 9), tag=tag, tags=wrong_tag)
+    base += slot
+
+    # Tag mismatch in the middle, the later starts open a new window
+    tag = scenario.next_tag()
+    wrong_tag = {(sector, 1): (tag + 7) % 4096 for sector in range(SECTORS)}
+    scenario.event(base, light(), offsets=(0, 10, 0, 20), tag=tag, tags=wrong_tag)
+    base += slot
+
+    # A second start on stream 0 inside the window
+    starts = scenario.event(base, light(), offsets=(0, 3, 3, 30))
+    for sector in range(SECTORS):
+        scenario.bare_start(sector, 0, starts[sector][0] + 12, scenario.tag)
+    base += slot
+
+    # Clean events after the failures, with stray words between frames
+    for _ in range(2):
+        starts = scenario.event(base, cells(), offsets=(0, 0, 0, 0))
+        for stream in range(4):
+            cycle = base + model.FRAME_CYCLES + 10 + stream
+            scenario.stray(3, stream, cycle, Cell(5000, 0x77, stream * 16 + 0x40, 3))
+        base += slot
+
+    # Wrong-stream cells inside a taken frame
+    wrong = {3: [(0, Cell(900, 0x45, 0x17, 2)), (2, Cell(1200, 0x81, 0xF3, 5))]}
+    scenario.event(base, cells(), offsets=(5, 0, 0, 0), wrong=wrong)
+    base += slot
+    scenario.event(base, cells(), offsets=(0, 0, 0, 0))
+
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[3]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+def scenario_halo(dut, seed=51):
+    """Boundary seeds shared with both neighbours, silent neighbours and bad words."""
+    scenario = Scenario(f"halo_s{dut}", dut=dut, seed=seed)
+    scenario.notes.append(f"boundary arbitration with the DUT as sector {dut}, silent neighbours, bad halo words")
+    rng = scenario.rng
+    scenario.boot()
+    north = model.north_of(dut)
+    south = model.south_of(dut)
+    base = FIRST_EVENT
+
+    def background(rows_free):
+        """Showers away from the edge columns and the rows under test."""
+        spots = [(row, column) for row in range(16) for column in (3, 6, 9, 12)
+                 if all(abs(row - free) > 1 for free in rows_free)]
+        rng.shuffle(spots)
+        chosen = []
+        for spot in spots:
+            if all(max(abs(spot[0] - o[0]), abs(spot[1] - o[1])) >= 3 for o in chosen):
+                chosen.append(spot)
+        return shower_bins(rng, chosen[:8], low=300, high=3000)
+
+    def layout(rows_free, edges):
+        """edges: sector -> {(row, column): [energies]} on top of the background."""
+        pattern = {}
+        for sector in range(SECTORS):
+            bins = merge(background(rows_free), edges.get(sector, {}))
+            pattern[sector] = make_cells(rng, bins)
+        return pattern
+
+    # Ties at rows 0 and 13 on both edges, a diagonal tie at row 7
+    edges = {
+        dut: {(0, 0): [900], (0, 15): [1100], (13, 0): [700, 500], (13, 15): [2500],
+              (7, 0): [1500], (7, 15): [640]},
+        south: {(0, 15): [900], (13, 15): [1200], (8, 15): [1500]},
+        north: {(0, 0): [1100], (13, 0): [2000, 500], (6, 0): [640]},
+    }
+    scenario.event(base, layout([0, 13, 7], edges))
+    base += model.FRAME_CYCLES
+
+    # Ties at row 14, a higher edge bin one row above a candidate seed at rows 3 and 9
+    edges = {
+        dut: {(14, 0): [3000], (14, 15): [4000], (3, 0): [2000], (9, 15): [800]},
+        south: {(14, 15): [3000], (4, 15): [2001]},
+        north: {(14, 0): [4000], (10, 0): [801]},
+    }
+    scenario.event(base, layout([14, 3, 9], edges))
+    base += model.FRAME_CYCLES
+
+    # Ties at row 15 and a lower diagonal neighbour at row 5
+    edges = {
+        dut: {(15, 0): [5000], (15, 15): [6000], (5, 0): [900], (5, 15): [901]},
+        south: {(15, 15): [5000], (4, 15): [899]},
+        north: {(15, 0): [6000], (6, 0): [900]},
+    }
+    scenario.event(base, layout([15, 5], edges))
+    base += model.FRAME_CYCLES
+
+    def halo_errors(base):
+        """Reads both halo counters after the last event's records and returns the next start."""
+        at = base - 1 + model.LATENCY_MAX + 10
+        scenario.read(at, dut, COUNTER_ADDRESS["HALO_N_ERRORS"])
+        scenario.read(at + COUNTER_SPACING, dut, COUNTER_ADDRESS["HALO_S_ERRORS"])
+        return at + COUNTER_SPACING + COUNTER_DEADLINE + 10
+
+    # Clean event with full lists, then no halo errors so far
+    scenario.event(base, {sector: full_event_cells(rng) for sector in range(SECTORS)})
+    base = halo_errors(base + model.FRAME_CYCLES)
+
+    # North neighbour silent: its stream 2 is missing
+    edges = {dut: {(4, 15): [800], (11, 0): [900]}, north: {(4, 0): [5000]}, south: {(11, 15): [100]}}
+    scenario.event(base, layout([4, 11], edges), missing={north: (2,)})
+    base = halo_errors(base + model.FRAME_CYCLES)
+
+    # South neighbour silent
+    edges = {dut: {(4, 0): [800], (12, 15): [600]}, south: {(4, 15): [5000]}, north: {(12, 0): [600]}}
+    scenario.event(base, layout([4, 12], edges), missing={south: (0,)})
+    base = halo_errors(base + model.FRAME_CYCLES)
+
+    # Bad words from both sides: wrong step, valid low, and a word one cycle late
+    edges = {dut: {(6, 0): [1000], (10, 15): [1000]}, south: {(6, 15): [1000]}, north: {(10, 0): [1000]}}
+    scenario.event(base, layout([6, 10], edges))
+    T = base + model.FRAME_CYCLES - 1
+    at = T + model.HALO_START
+    scenario.overrides[dut][(SOUTH, at + 6)] = HaloWord(1, 7, 1000, 0, south)
+    scenario.overrides[dut][(SOUTH, at + 9)] = HaloWord(0, 9, 0, 1, south)
+    scenario.overrides[dut][(NORTH, at + 13)] = HaloWord(1, 12, 0, 1, north)
+    base += model.FRAME_CYCLES
+
+    scenario.event(base, {sector: full_event_cells(rng, seeds=20) for sector in range(SECTORS)})
+
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[dut]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+def scenario_config(seed=61):
+    """Thresholds and latency changed between events, refused accesses and a counter clear."""
+    scenario = Scenario("config", dut=3, seed=seed)
+    scenario.notes.append("configuration written while events flow, refused accesses, counter clear")
+    rng = scenario.rng
+    scenario.boot()
+    dut = 3
+    base = FIRST_EVENT
+    frame = model.FRAME_CYCLES
+
+    def busy(seeds=30):
+        return {sector: full_event_cells(rng, seeds=seeds) for sector in range(SECTORS)}
+
+    def take_of(starts):
+        return max(starts[dut].values())
+
+    # Event 0 with the reset values, then a new cell threshold
+    take = take_of(scenario.event(base, busy(14)))
+    scenario.configure(take + 10, take + frame - 5, [(CELL_THRESHOLD, 0x0030)])
+    base += frame
+
+    # Event 1, then a new seed threshold
+    take = take_of(scenario.event(base, busy(14)))
+    scenario.configure(take + 10, take + frame - 5, [(SEED_THRESHOLD, 0x0800)])
+    base += frame
+
+    # Event 2, then the least latency
+    take = take_of(scenario.event(base, busy(14)))
+    scenario.configure(take + 10, take + frame - 5, [(LATENCY, model.LATENCY_MIN), (SEED_THRESHOLD, 0x0040),
+                                                      (CELL_THRESHOLD, 0x0004)])
+    base += frame
+
+    # Events 3 and 4 with full lists at the least latency, refused writes between them
+    take = take_of(scenario.event(base, busy()))
+    unit = dut
+    scenario.write(take + 10, unit, LATENCY, model.LATENCY_MIN - 1)
+    scenario.read(take + 35, unit, LATENCY, first=True)
+    scenario.write(take + 60, unit, LATENCY, model.LATENCY_MAX + 1)
+    scenario.read(take + 85, unit, LATENCY | 1, first=True)
+    scenario.write(take + 110, unit, ID, 0x12345678)
+    scenario.write(take + 135, unit, STATUS, 0x3)
+    scenario.write(take + 160, unit, COUNTER_ADDRESS["EVENTS"], 0)
+    scenario.write(take + 185, unit, 0x018, 0xFFFFFFFF)
+    scenario.read(take + 210, unit, ID | 2, first=True)
+    base += frame
+    take = take_of(scenario.event(base, busy()))
+    for offset, address in enumerate((CONTROL, 0x018, 0x0FC, 0x128, 0x800, 0xFFC)):
+        scenario.read(take + 10 + 25 * offset, unit, address)
+    scenario.read(take + 170, unit, SEED_THRESHOLD, first=True)
+    scenario.read(take + 195, unit, CELL_THRESHOLD, first=True)
+    base += frame
+
+    # Event 5, then both thresholds and the latency in one transfer with unused bits set
+    take = take_of(scenario.event(base, busy(20)))
+    scenario.configure(take + 10, take + frame - 5, [(CELL_THRESHOLD, 0xABCD0006), (SEED_THRESHOLD, 0x5A5A0080),
+                                                      (LATENCY, 400)])
+    base += frame
+    scenario.event(base, busy(20))
+    base += frame
+
+    # Quiet gap: counters, a clear, counters again
+    scenario.run()
+    last = max(event.last_activity() for event in scenario.model.events[dut]) + 10
+    after = scenario.read_counters(last)
+    scenario.read(after, unit, CELL_THRESHOLD, first=True)
+    scenario.read(after + 25, unit, LATENCY, first=True)
+    scenario.clear_counters(after + 50, after + 500)
+    after = scenario.read_counters(after + 510)
+
+    # One more event after the clear
+    base = after + COUNTER_DEADLINE
+    scenario.event(base, busy(20))
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[dut]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+def scenario_core_reset(seed=71):
+    """rst_n alone while events flow."""
+    scenario = Scenario("core_reset", dut=1, seed=seed)
+    scenario.notes.append("rst_n alone in mid-traffic, writes during reset, missed starts after it")
+    rng = scenario.rng
+    scenario.boot()
+    dut = 1
+    unit = dut
+    frame = model.FRAME_CYCLES
+    base = FIRST_EVENT
+
+    def busy(seeds=24):
+        return {sector: full_event_cells(rng, seeds=seeds) for sector in range(SECTORS)}
+
+    for _ in range(3):
+        scenario.event(base, busy())
+        base += frame
+
+    # Reset while event 2 arrives and event 1 waits for its records
+    fall = base - frame + 100
+    rise = fall + 200
+    ready = rise + 280
+    scenario.core_reset(fall, rise, ready)
+
+    # A counter read in progress when the reset falls, then STATUS bit 1
+    scenario.read(fall - 20, unit, COUNTER_ADDRESS["DISCARDS"], either=True)
+    scenario.poll(fall + 10, unit, mask=0x2, value=0x2, deadline=fall + 200)
+    scenario.read(fall + 40, unit, COUNTER_ADDRESS["EVENTS"])
+    scenario.hold_write(fall + 90, CELL_THRESHOLD, 0x000C)
+    scenario.read(fall + 120, unit, CELL_THRESHOLD, first=True)
+
+    # A counter read in the first pclk cycle after the release
+    scenario.read(rise, unit, COUNTER_ADDRESS["EVENTS"], either=True)
+    scenario.poll(rise + 60, unit, mask=0x3, value=0, deadline=ready)
+
+    # Starts on streams 0 and 1 while the core cannot see them, on 2 and 3 after it is ready
+    partial = {dut: make_cells(rng, shower_bins(rng, lattice_centres(rng, 10), cells=(1, 2)))}
+    scenario.event(rise, partial, sector_offsets={dut: (0, 1, 0, 0)}, missing={s: (2, 3) for s in range(6)})
+    scenario.event(ready + 20, partial, missing={s: (0, 1) for s in range(6)})
+    base = ready + 20 + frame + 10
+
+    for _ in range(3):
+        scenario.event(base, busy())
+        base += frame
+
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[dut]) + 10
+    scenario.read(end, unit, CELL_THRESHOLD, first=True)
+    scenario.read_counters(end + 25)
+    return scenario
+
+
+def scenario_apb_reset(seed=81):
+    """presetn alone while events flow."""
+    scenario = Scenario("apb_reset", dut=4, seed=seed)
+    scenario.notes.append("presetn alone in mid-traffic, access in the first pclk cycle after it")
+    rng = scenario.rng
+    scenario.boot()
+    dut = 4
+    unit = dut
+    frame = model.FRAME_CYCLES
+    scenario.configure(BOOT_READY - 300, BOOT_READY + 10,
+                       [(CELL_THRESHOLD, 0x000A), (SEED_THRESHOLD, 0x0050), (LATENCY, 400)], chip_wide=False)
+    base = FIRST_EVENT + 20
+    takes = []
+    for _ in range(4):
+        starts = scenario.event(base, {sector: full_event_cells(rng, seeds=20) for sector in range(SECTORS)})
+        takes.append(max(starts[dut].values()))
+        base += frame
+
+    fall = takes[1] + 20
+    rise = fall + 40
+    scenario.apb_reset(fall, rise, takes[2] - 5)
+    op = scenario.read(rise, unit, CELL_THRESHOLD)
+    op.first = False
+    scenario.poll(rise + 30, unit, mask=0x1, value=0, deadline=takes[2] - 5)
+
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[dut]) + 10
+    scenario.read(end, unit, SEED_THRESHOLD, first=True)
+    scenario.read(end + 25, unit, LATENCY, first=True)
+    scenario.read_counters(end + 50)
+    return scenario
+
+
+def scenario_test_mode(seed=111):
+    """Both resets alone with test_mode set, which bypasses their synchronizers."""
+    scenario = Scenario("test_mode", dut=5, seed=seed)
+    scenario.test_mode = True
+    scenario.notes.append("test_mode 1 and scan_en 0: presetn and rst_n alone without their synchronizers")
+    rng = scenario.rng
+    scenario.boot()
+    dut = 5
+    unit = dut
+    frame = model.FRAME_CYCLES
+    base = FIRST_EVENT
+    takes = []
+    for _ in range(3):
+        starts = scenario.event(base, {sector: full_event_cells(rng, seeds=20) for sector in range(SECTORS)})
+        takes.append(max(starts[dut].values()))
+        base += frame
+
+    # An access in the first pclk cycle after presetn rises has no synchronizer to wait for
+    fall = takes[0] + 20
+    rise = fall + 40
+    scenario.apb_reset(fall, rise, takes[1] - 5)
+    scenario.read(rise, unit, LATENCY, first=True)
+    scenario.poll(rise + 30, unit, mask=0x1, value=0, deadline=takes[1] - 5)
+
+    # rst_n after the traffic, then one more event
+    ring = scenario.run()
+    fall = max(event.last_activity() for event in ring.events[dut]) + 10
+    rise = fall + 20
+    ready = rise + 280
+    scenario.core_reset(fall, rise, ready)
+    scenario.poll(rise + 5, unit, mask=0x3, value=0, deadline=ready)
+    scenario.event(ready + 20, {sector: full_event_cells(rng, seeds=20) for sector in range(SECTORS)})
+
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[dut]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+def scenario_back_to_back(seed=91):
+    """Next event's first cells in the bins that hold the current event's seeds."""
+    scenario = Scenario("back_to_back", dut=0, seed=seed)
+    scenario.notes.append("back-to-back frames, next event's first cell in a seed bin of the current one")
+    rng = scenario.rng
+    scenario.boot()
+    dut = 0
+    frame = model.FRAME_CYCLES
+    base = FIRST_EVENT
+
+    def cell(row, column, energy):
+        return Cell(energy, row * 16 + rng.randrange(16), column * 16 + rng.randrange(16), rng.randrange(64))
+
+    # Seed bins on every stream, at the edges too
+    seeds = [(5, 4), (9, 1), (2, 14), (12, 15), (0, 0), (14, 11)]
+    for number in range(6):
+        placements = {dut: {stream: [] for stream in range(4)}}
+        head = [0] * 4
+        tail = [model.FRAME_CYCLES - 1] * 4
+        for index, (row, column) in enumerate(seeds):
+            stream = column & 3
+            slots = placements[dut][stream]
+            bit = 1 << (index + number) % 10
+
+            # Two cells in the first cycles of the frame, three or five in the last ones
+            if number > 0:
+                for energy in (100, 200):
+                    slots.append((head[stream], cell(row, column, energy + bit)))
+                    head[stream] += 1
+            energies = (1600, 800, 400) if number % 2 == 0 else (1600, 800, 400, 6400, 3200)
+            for energy in energies:
+                slots.append((tail[stream], cell(row, column, energy + bit)))
+                tail[stream] -= 1
+
+        # A low shower in the middle of each stream's columns
+        for stream in range(4):
+            used = {slot for slot, _ in placements[dut][stream]}
+            free = [slot for slot in range(head[stream], tail[stream] + 1) if slot not in used]
+            extra = make_cells(rng, shower_bins(rng, [(7, 8 + stream)], low=300, high=900))
+            extra = [item for item in extra if item.column & 3 == stream]
+            placements[dut][stream] += list(zip(sorted(rng.sample(free, len(extra))), extra))
+        cells = {sector: full_event_cells(rng, seeds=10, noise=40) for sector in range(SECTORS) if sector != dut}
+        scenario.event(base, cells, placements=placements)
+        base += frame
+
+    ring = scenario.run()
+    end = max(event.last_activity() for event in ring.events[dut]) + 10
+    scenario.read_counters(end)
+    return scenario
+
+
+# Ring bench
+
+def scenario_ring(seed=101):
+    """Six sectors joined by the halo, shared boundary seeds on every boundary."""
+    scenario = Scenario("ring", dut=0, seed=seed, ring=True)
+    scenario.notes.append("six sectors in a ring, shared boundary seeds at rows 0, 13, 14 and 15")
+    rng = scenario.rng
+    scenario.boot()
+    base = FIRST_EVENT
+    frame = model.FRAME_CYCLES
+    # Each sector has its own late stream; the latest start is the same everywhere
+    skews = {sector: tuple(48 if stream == sector % 4 else rng.randint(0, 47) for stream in range(4))
+             for sector in range(SECTORS)}
+
+    for rows in ((0, 13), (14, 7), (15, 3), None, (0, 15), None):
+        pattern = {}
+        for sector in range(SECTORS):
+            if rows is None:
+                pattern[sector] = full_event_cells(rng)
+                continue
+            spots = [(row, column) for row in range(16) for column in (3, 6, 9, 12)
+                     if all(abs(row - shared) > 1 for shared in rows)]
+            rng.shuffle(spots)
+            chosen = []
+            for spot in spots:
+                if all(max(abs(spot[0] - o[0]), abs(spot[1] - o[1])) >= 3 for o in chosen):
+                    chosen.append(spot)
+            bins = shower_bins(rng, chosen[:10], low=300, high=3000)
+            # Equal energies across every boundary: column 15 here meets column 0 of the next sector
+            for row in rows:
+                bins.setdefault((row, 15), []).append(4000 + 100 * row + sector)
+                bins.setdefault((row, 0), []).append(4000 + 100 * row + (sector + 5) % 6)
+            pattern[sector] = make_cells(rng, bins)
+        scenario.event(base, pattern, sector_offsets=skews)
+        base += frame
+
+    ring = scenario.run()
+    end = max(event.last_activity() for sector in range(SECTORS) for event in ring.events[sector]) + 10
+    for sector in range(SECTORS):
+        end = scenario.read_counters(end, sector)
+    return scenario
+
+
+SCENARIOS = {
+    "workload": scenario_workload,
+    "random_1": lambda: scenario_random(1, dut=1),
+    "random_2": lambda: scenario_random(2, dut=4),
+    "limits": scenario_limits,
+    "skew": scenario_skew,
+    "halo_s0": lambda: scenario_halo(0),
+    "halo_s5": lambda: scenario_halo(5),
+    "config": scenario_config,
+    "core_reset": scenario_core_reset,
+    "apb_reset": scenario_apb_reset,
+    "back_to_back": scenario_back_to_back,
+    "test_mode": scenario_test_mode,
+    "ring": scenario_ring,
+}
+
+
+def rtl_seed_depth():
+    """The default of SEED_DEPTH in the top of the RTL, which the block is built with."""
+    top = Path(__file__).resolve().parents[1] / "rtl" / "clu.sv"
+    found = re.search(r"parameter\s+int\s+SEED_DEPTH\s*=\s*(\d+)", top.read_text())
+    if not found:
+        sys.exit(f"no SEED_DEPTH default in {top}")
+    return int(found.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test vectors of the clu testbenches.")
+    parser.add_argument("folder", nargs="?", default="tests/cases")
+    parser.add_argument("--only", action="append", help="write only this run's file")
+    parser.add_argument("--seed-depth", type=int, help="seed-list depth (default: the RTL's)")
+    args = parser.parse_args()
+    depth = args.seed_depth or rtl_seed_depth()
+    model.set_seed_depth(depth)
+    print(f"SEED_DEPTH {depth}, LATENCY_MIN {model.LATENCY_MIN}")
+    names = args.only or list(SCENARIOS)
+    Path(args.folder).mkdir(parents=True, exist_ok=True)
+    for name in names:
+        scenario = SCENARIOS[name]()
+        scenario.command = f"python3 {GENERATOR} {args.folder}"
+        scenario.notes.insert(0, f"SEED_DEPTH {depth}, LATENCY_MIN {model.LATENCY_MIN}")
+        scenario.run()
+        scenario.emit(args.folder)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,187 @@
+# Combahee-CLU reference model checks
+
+import random
+import unittest
+
+import clu_model as model
+from clu_model import Cell, Config, Ring, SectorInput, StreamWord
+
+START = 100
+T = START + model.FRAME_CYCLES - 1
+
+
+def frames(cells, offsets=(0, 0, 0, 0), tag=5, skip=()):
+    """One frame per stream with the cells in arrival order."""
+    words = []
+    per_stream = {stream: [] for stream in range(model.STREAMS)}
+    for cell in cells:
+        per_stream[cell.column & 3].append(cell)
+    for stream in range(model.STREAMS):
+        if stream in skip:
+            continue
+        soe = START + offsets[stream]
+        for offset in range(model.FRAME_CYCLES):
+            cell = per_stream[stream][offset] if offset < len(per_stream[stream]) else None
+            if cell is None and offset:
+                continue
+            data = model.cell_word(cell.energy, cell.rz, cell.phi, cell.layer) if cell else 0
+            words.append(StreamWord(soe + offset, stream, int(cell is not None), int(offset == 0),
+                                    tag if offset == 0 else 0, data))
+    return words
+
+
+def run(cells_by_sector, config=Config(), **options):
+    inputs = [SectorInput(sector, words=frames(cells_by_sector.get(sector, []), **options),
+                          configs=[(0, config)])
+              for sector in range(model.SECTORS)]
+    return Ring(inputs).run()
+
+
+class SingleCell(unittest.TestCase):
+    def test_one_cluster(self):
+        ring = run({2: [Cell(500, 0x35, 0x46, 7)]})
+        records = ring.records(2)
+        self.assertEqual(len(records), 1)
+        cycle, cluster, _ = records[0]
+        self.assertEqual(cycle, T + 448)
+        self.assertEqual(cluster, model.Cluster(500, 500 * 0x35, 500 * 0x46, 500 * 7, 3, 4, 1, 0, 0))
+        packed = cluster.pack()
+        self.assertEqual(packed & 0x3FFFFF, 500)
+        self.assertEqual(packed >> 110 & 0xF, 3)
+        self.assertEqual(packed >> 114 & 0xF, 4)
+        self.assertEqual(packed >> 118 & 0x3F, 1)
+
+    def test_halo_words(self):
+        ring = run({2: [Cell(300, 0x70, 0xF2, 1)]})
+        north = ring.tx[(2, model.NORTH)]
+        self.assertEqual(sorted(north), list(range(T + 7, T + 26)))
+        self.assertEqual(north[T + 7 + 7], model.HaloWord(1, 7, 300, 0, 2))
+        self.assertEqual(north[T + 7 + 10], model.HaloWord(1, 10, 0, 1, 2))
+        self.assertEqual(ring.tx[(2, model.SOUTH)][T + 7 + 10], model.HaloWord(1, 10, 0, 0, 2))
+
+    def test_below_thresholds(self):
+        ring = run({2: [Cell(3, 0x35, 0x46, 7), Cell(63, 0x95, 0x96, 7)]})
+        self.assertEqual(ring.records(2), [])
+
+
+class Blob(unittest.TestCase):
+    def test_three_by_three(self):
+        cells = [Cell(1000, 0x55, 0x55, 10)]
+        for dr in (-1, 0, 1):
+            for dc in (-1, 0, 1):
+                if (dr, dc) != (0, 0):
+                    cells.append(Cell(100, (5 + dr) * 16 + 3, (5 + dc) * 16 + 9, 2))
+        ring = run({1: cells})
+        (_, cluster, _), = ring.records(1)
+        rz = 1000 * 0x55 + 100 * sum((5 + dr) * 16 + 3 for dr in (-1, 0, 1) for _ in range(3)) - 100 * 0x53
+        phi = 1000 * 0x55 + 100 * sum((5 + dc) * 16 + 9 for _ in range(3) for dc in (-1, 0, 1)) - 100 * 0x59
+        self.assertEqual((cluster.energy, cluster.count), (1800, 9))
+        self.assertEqual((cluster.rz_sum, cluster.phi_sum, cluster.layer_sum), (rz, phi, 10000 + 1600))
+        self.assertEqual((cluster.clipped, cluster.truncated), (0, 0))
+
+    def test_shared_bin_goes_to_higher_seed(self):
+        cells = [Cell(900, 0x55, 0x55, 0), Cell(800, 0x55, 0x75, 0), Cell(50, 0x55, 0x65, 0)]
+        ring = run({0: cells})
+        first, second = [cluster for _, cluster, _ in ring.records(0)]
+        self.assertEqual((first.column, first.energy, first.count), (5, 950, 2))
+        self.assertEqual((second.column, second.energy, second.count), (7, 800, 1))
+
+    def test_corner_is_clipped(self):
+        ring = run({3: [Cell(700, 0x00, 0x00, 0)]})
+        (_, cluster, _), = ring.records(3)
+        self.assertEqual(cluster.clipped, 1)
+
+
+class BoundaryTie(unittest.TestCase):
+    def test_lower_sector_keeps(self):
+        ring = run({0: [Cell(700, 0x44, 0xF4, 0)], 1: [Cell(700, 0x44, 0x04, 0)]})
+        self.assertEqual([(c.row, c.column) for _, c, _ in ring.records(0)], [(4, 15)])
+        self.assertEqual(ring.records(1), [])
+
+    def test_wrap_keeps_sector_zero(self):
+        ring = run({5: [Cell(700, 0xD4, 0xF4, 0)], 0: [Cell(700, 0xE4, 0x04, 0)]})
+        self.assertEqual([(c.row, c.column) for _, c, _ in ring.records(0)], [(14, 0)])
+        self.assertEqual(ring.records(5), [])
+
+    def test_higher_neighbour_stops_seed(self):
+        ring = run({2: [Cell(700, 0x44, 0x04, 0)], 1: [Cell(701, 0x54, 0xF4, 0)]})
+        self.assertEqual(ring.records(2), [])
+        self.assertEqual([(c.row, c.column) for _, c, _ in ring.records(1)], [(5, 15)])
+
+
+class Truncation(unittest.TestCase):
+    def test_fifth_cell_dropped(self):
+        energies = [40000, 30000, 100, 200, 300, 400]
+        ring = run({4: [Cell(energy, 0x65, 0x81, 1) for energy in energies]})
+        (_, cluster, event), = ring.records(4)
+        self.assertEqual(event.bins[(6, 8)].energy, 65535)
+        self.assertEqual((cluster.energy, cluster.count, cluster.truncated), (70300, 4, 1))
+        self.assertEqual(ring.counter(4, "TRUNCATIONS_0", 10 ** 6), 2)
+
+
+class Framing(unittest.TestCase):
+    def test_skew_48_taken(self):
+        ring = run({2: [Cell(500, 0x35, 0x46, 7)]}, offsets=(0, 48, 10, 0))
+        self.assertEqual(len(ring.events[2]), 1)
+        self.assertEqual(ring.events[2][0].T, START + 48 + 383)
+
+    def test_skew_49_discarded_twice(self):
+        ring = run({2: [Cell(500, 0x35, 0x46, 7)]}, offsets=(0, 49, 10, 0))
+        self.assertEqual(ring.events[2], [])
+        self.assertEqual([(d.open_cycle, d.cycle) for d in ring.discards[2]],
+                         [(START, START + 48), (START + 49, START + 97)])
+
+    def test_silent_neighbour_counts_errors(self):
+        inputs = [SectorInput(sector, words=frames([], skip=(2,) if sector == 3 else ()))
+                  for sector in range(model.SECTORS)]
+        ring = Ring(inputs).run()
+        self.assertEqual(ring.counter(2, "HALO_N_ERRORS", 10 ** 6), 19)
+        self.assertEqual(ring.counter(2, "HALO_S_ERRORS", 10 ** 6), 0)
+        self.assertEqual(ring.counter(3, "DISCARDS", 10 ** 6), 1)
+
+
+class Properties(unittest.TestCase):
+    def random_ring(self, seed):
+        rng = random.Random(seed)
+        cells = {sector: [] for sector in range(model.SECTORS)}
+        for sector in range(model.SECTORS):
+            for _ in range(rng.randint(50, 300)):
+                energy = rng.choice([rng.randint(0, 80), rng.randint(60, 3000)])
+                cells[sector].append(Cell(energy, rng.randrange(256), rng.randrange(256), rng.randrange(64)))
+
+            # Equal edge bins across the north boundary
+            for row in range(16):
+                if rng.random() < 0.3:
+                    energy = rng.randint(3000, 9000)
+                    other = min(15, max(0, row + rng.randint(-1, 1)))
+                    cells[sector].append(Cell(energy, row * 16, 0xF0, 0))
+                    cells[model.north_of(sector)].append(Cell(energy, other * 16, 0x00, 0))
+        return run(cells)
+
+    def test_every_covered_cell_counted_once(self):
+        for seed in range(8):
+            ring = self.random_ring(seed)
+            for sector in range(model.SECTORS):
+                event, = ring.events[sector]
+                covered = {spot for seed_bin in event.listed for spot in model.window_bins(*seed_bin)
+                           if model.inside(spot)}
+                stored = sum(len(event.bins[spot].cells) for spot in covered)
+                self.assertEqual(sum(cluster.count for cluster in event.clusters), stored)
+                self.assertLessEqual(len(event.listed), model.SEED_DEPTH)
+
+    def test_no_boundary_seed_kept_twice(self):
+        for seed in range(8):
+            ring = self.random_ring(seed)
+            for sector in range(model.SECTORS):
+                here, = ring.events[sector]
+                there, = ring.events[model.north_of(sector)]
+                for row, column in here.kept:
+                    if column != 15:
+                        continue
+                    for other in (row - 1, row, row + 1):
+                        if (other, 0) in there.kept:
+                            self.assertNotEqual(here.bins[(row, 15)].energy, there.bins[(other, 0)].energy)
+
+
+if __name__ == "__main__":
+    unittest.main()

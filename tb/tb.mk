@@ -1,0 +1,71 @@
+# Simulation targets of clu
+
+TB_BUILD ?= build/tb
+TB_THREADS ?= 4
+PYTHON ?= python3
+PERIOD_NS ?= 1.111
+
+TB_RTL = rtl/clu_pkg.sv $(filter-out rtl/clu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_MODELS = tb/cells/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/*.sv))
+
+# Runs of the sign-off bench, plusargs joined by commas
+BENCH_RUNS ?= test=workload test=random,seed=1 test=random,seed=2 test=limits test=skew \
+              test=halo_s0 test=halo_s5 test=config test=core_reset test=apb_reset test=back_to_back \
+              test=test_mode
+
+# Simulator: $(call SIM_RUN,top,file list,work folder,plusargs) builds when needed and runs once
+SIM_RUN ?= verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+           --top-module $(1) -f $(2) -Mdir $(3) -o $(1) >$(3).build.log 2>&1 \
+           || { tail -n 30 $(3).build.log; exit 1; }; \
+           $(3)/$(1) $(4)
+SIM_LINT ?= verilator --lint-only --timing -Wall -Wno-fatal --top-module $(1) -f $(2)
+
+.PHONY: vectors bench ring model-test bench-lint
+
+vectors:
+	$(PYTHON) model/gen_vectors.py tests/cases
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
+
+$(TB_BUILD)/clu_tb.f: $(TB_RTL) $(TB_MODELS) tb/clu_tb.sv | $(TB_BUILD)
+	@printf '%s\n' $(TB_MODELS) $(TB_RTL) tb/clu_tb.sv >$@
+
+$(TB_BUILD)/ring_tb.f: $(TB_RTL) $(TB_MODELS) tb/ring_tb.sv | $(TB_BUILD)
+	@printf '%s\n' $(TB_MODELS) $(TB_RTL) tb/ring_tb.sv >$@
+
+$(TB_BUILD):
+	mkdir -p $@/logs
+
+bench-lint: $(TB_BUILD)/clu_tb.f
+	$(call SIM_LINT,clu_tb,$<)
+
+# Each run passes when its last line is BENCH PASS
+bench: $(TB_BUILD)/clu_tb.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)"; \
+	  log=$(TB_BUILD)/logs/$$(echo $$run | tr '=,' '-_').log; \
+	  echo "bench: $$run"; \
+	  start=$$(date +%s%N); \
+	  ( $(call SIM_RUN,clu_tb,$<,$(TB_BUILD)/clu_tb,$$plusargs) ) >$$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  grep '^FIGURE' $$log || true; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "  passed in $$milliseconds ms"; \
+	  else \
+	    failed=$$((failed + 1)); echo "  FAILED in $$milliseconds ms, see $$log"; grep -m 3 'BENCH FAIL\|%Error' $$log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ring: $(TB_BUILD)/ring_tb.f
+	@log=$(TB_BUILD)/logs/ring.log; \
+	( $(call SIM_RUN,ring_tb,$<,$(TB_BUILD)/ring_tb,+period_ns=$(PERIOD_NS)) ) >$$log 2>&1; \
+	grep '^FIGURE' $$log || true; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "ring: 1 passed, 0 failed"; \
+	else \
+	  echo "ring: 0 passed, 1 failed, see $$log"; grep -m 3 'BENCH FAIL\|%Error' $$log; exit 1; \
+	fi
