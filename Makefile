@@ -6,7 +6,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help flow checks ci tool-versions
+.PHONY: help flow checks ci tool-versions signoff-function signoff-early
 
 help:
 	@echo "make platform                  macro library of the release in build/platform"
@@ -22,6 +22,8 @@ help:
 	@echo "make check-layout-selftest     the flow's own layout checks on bad inputs"
 	@echo "make check-vt                  SLVT share of the placed design"
 	@echo "make checks                    all checks of the layout flow"
+	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
+	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
 	@echo "make ci                        the checks of continuous integration"
 	@echo "make tool-versions             versions of the tools, as tools/README.rst lists them"
 
@@ -30,7 +32,18 @@ flow: place image
 checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftest check-layout-selftest \
   check-vt equivalence
 
-ci: checks model-test bench ring
+ci: checks model-test bench ring signoff-function signoff-early
+
+# Sign-off command runs, each in its own folder
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+signoff-function:
+	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/function
+
+signoff-early: place
+	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 tool-versions:
 	@$(SYNTH_VERSION)
