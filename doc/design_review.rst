@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan of the block was reviewed before any design work, by working
+concrete cases through it: event timelines, limits, errors and mode changes,
+and the timing, area and floorplan budgets. Each fault found has a failing
+case, and the plan was corrected for every one. The table keeps the result.
+
+A row stays open until the test or run that covers it exists and has passed
+on the current design. When you change the architecture, review the change the
+same way and add its findings here. Bench runs are named as the testbench's
+plusargs name them (``test=config``), and the ring testbench is the one that
+joins six instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At depth 24 with 24 seeds, the least latency was taken as
+       30 + 12 x 24 = 318. The last cell-store read lands at T + 318 and
+       five register stages follow it, so the last cluster left at T + 322,
+       four cycles after its due cycle.
+     - serious
+     - The least latency is 29 + 12 x ``SEED_DEPTH`` + P, with P = 6 the
+       registers from the owner test to ``cl_data``. A write
+       of ``LATENCY`` outside that value to 448 completes with
+       ``apb_slverr`` and changes nothing.
+     - ``test=config``: two events with full seed lists at the least L, and
+       writes of the least L - 1 and of 449 that must be refused.
+     - closed
+   * - R2
+     - With frames back to back, the first word of event N + 1 reached the
+       histogram at T + 5 while the halves swapped at T + 6. Up to 12 of
+       its cells were added into event N's bins and gave N a false seed.
+     - serious
+     - The event parity travels with every released word. The live
+       histogram and slot counts are copied to their snapshots at T + 5,
+       and the live copies are cleared in the same cycle.
+     - ``test=back_to_back``: the next event's first cells fall in the seed
+       bins of the current one, and every record is checked against the
+       model.
+     - closed
+   * - R3
+     - The seed window and the halo columns were one cycle apart. Row q was
+       tested when halo row q + 1 arrived, but the local window then held
+       rows q to q + 2, so an edge bin of 800 in row q beside one of 900 in
+       row q - 1 became a false seed.
+     - serious
+     - One more local row register before the window, so local and halo
+       rows r - 1 to r + 1 meet at T + 9 + r.
+     - ``test=halo_s0`` and ``test=halo_s5``: higher edge bins one row away
+       from candidate seeds in columns 0 and 15, against the model.
+     - closed
+   * - R4
+     - The seed flags of rows 13 to 15 were sent on halo words of rows 16
+       to 18, which a 4-bit row field cannot carry. The receiver dropped
+       them, a tie across the boundary gave two clusters, and the halo error
+       counters rose on clean events.
+     - serious
+     - The halo word carries ``step[4:0]``, with energies on steps 0 to 15
+       and the flag of row s - 3 on steps 3 to 18, and the receiver checks
+       the step.
+     - The ring testbench (``make ring``): six instances with equal boundary
+       seeds on every boundary at rows 0, 13, 14 and 15, every record of
+       every sector checked, halo error counters at zero. ``test=halo_s0``
+       and ``test=halo_s5`` cover the 5 to 0 wrap from each side.
+     - closed
+   * - R5
+     - A configuration write that took effect at the next start of event
+       changed an event in flight. A new seed threshold applied to an event
+       already binned, and a smaller L moved the previous event's due
+       cycles into the past.
+     - serious
+     - The core copies the configuration into a per-event set when the
+       event is taken, and the event uses that set to its last record.
+     - ``test=config``: thresholds and L changed between events while events
+       flow, every record and its cycle checked against the model.
+     - closed
+   * - R6
+     - ``rst_n`` alone reset the core's copy of L to 448 while APB still
+       read back the written value, and nothing sent it again. ``presetn``
+       alone gave the opposite split.
+     - serious
+     - The whole configuration is sent to the core after either reset.
+       Counter reads complete with ``apb_slverr`` while ``rst_n`` is low.
+     - ``test=core_reset`` and ``test=apb_reset``: each reset alone in mid-
+       traffic, read-back and checked events after it, and an access in the
+       first cycle after ``presetn`` rises. ``test=test_mode`` repeats both
+       with the synchronizers bypassed.
+     - closed
+   * - R7
+     - The halo budgets spent the cycle twice between abutted instances.
+       Each block could use 691 ps on its side of a 390 ps port delay, so
+       two compliant blocks could need 1,200 ps where 1,081 ps are left.
+     - serious
+     - The block's own part of each halo path is held to 390 ps, with
+       registers at the pins and halo port delays of 691 ps in the
+       constraints. The sector 5 to sector 0 link is not abutted and is an
+       integration item.
+     - The sign-off timing of the halo ports in ``func`` at both corners, and
+       the integration notes' budget for the wrap-around link.
+     - open: no routed sign-off run yet, and the integration notes are not
+       written
+   * - R8
+     - A boundary seed shared with a neighbour was dropped by both sectors
+       when its keeper's list was full, and seeds waiting for arbitration
+       held list places, so seeds that would have fitted overflowed.
+     - serious
+     - Arbitration comes before listing. A shared seed that its keeper
+       cannot list is lost and counted in the keeper's ``SEED_OVERFLOWS``.
+     - ``test=limits``: seed-list overflow with a shared boundary seed at the
+       end of the list, the keeper's ``SEED_OVERFLOWS`` checked.
+     - partly: the overflow counter of the other sector is not read
+   * - R9
+     - A stream missing from one event made its sector release 47 cycles
+       late and out of step with its neighbours. ``rst_n`` released between
+       two streams' starts of event gave a partial event.
+     - serious
+     - Such an event is discarded whole, with no clusters, halo ``valid``
+       held low and ``DISCARDS`` counted. The two-cycle blind window after
+       ``rst_n`` rises is part of the specification.
+     - ``test=skew`` (skew of 48 and 49 cycles, a missing stream, tag
+       mismatches) and ``test=core_reset`` (starts of event missed after
+       ``rst_n``), each checking the events that follow.
+     - closed
+   * - R10
+     - The outline was sized from plain flops before the scan swap, which
+       adds 0.0729 um2 a flop, so placement started at 56% rather than 52%.
+     - serious
+     - The outline is sized from the area of the scan-mapped cells.
+     - ``make check-floorplan`` in CI reports the utilization of the placed
+       design (51.95% at the start in run place-5).
+     - closed
+   * - R11
+     - A 60 um west band needed 64% or more for the histogram alone, while
+       the east zone stood near 30%.
+     - serious
+     - The cell store stands at x = 95 to 195 um, which leaves an 80 um
+       band for the binners and histogram and a 40 um east zone.
+     - The placed layout picture and the per-region density report of ``make
+       check-floorplan``, in the record of run place-1.
+     - closed
+   * - R12
+     - Storage and its access logic alone came to about 40,400 instances,
+       so the block would reach 57,000 to 67,000, and depth 16 would still
+       miss 50,000.
+     - serious
+     - The live histogram has only the binners' read ports and the snapshot
+       only the row read port, datapath flops have no reset, and
+       ``SEED_DEPTH`` is set from the first synthesis.
+     - The cell counts of the first synthesis (trial-1, depth 24) and of the
+       runs with the depth set (depth-20, place-5), in the runs table.
+     - closed

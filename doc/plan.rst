@@ -1,0 +1,429 @@
+Combahee-CLU plan
+=================
+
+The block ``clu`` is the stage-2 cluster builder of one 60-degree phi sector
+of an endcap calorimeter trigger. Six instances stand in a column on the
+trigger ASIC, one for each sector, and all six process every event in
+lockstep. Each takes an event as four stage-1 streams, sums the energies of
+its trigger cells in 256 bins, finds the seeds, agrees the seeds on its two
+edges with the neighbouring sectors over the halo, and sends one 128-bit
+cluster record per seed at a fixed latency. It is laid out flat on ASAP7 at
+900 MHz, with about 57,000 instances and 20 SRAM macros.
+
+What is seen at the ports and in the registers is defined in the
+*Combahee-CLU interface*, and this plan does not repeat it.
+
+Units and data flow
+-------------------
+
+The data flows from west to east. Memories, clock gates and synchronizers
+are reached only through the wrappers in the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Unit
+     - Modules
+     - Contents
+   * - Stream receive
+     - ``rx_align`` (x4), ``align_ctrl``
+     - Input registers, realignment FIFO of each stream (one
+       ``fakeregfile_64x64``), start-of-event window and tag check, aligned
+       release of the four streams with the event parity, discard counting
+   * - Binner
+     - ``binner`` (x4)
+     - Cell threshold, stream check, bin decode, energy read-modify-write
+       into the stream's 64 bins, slot count, cell-store write, truncation
+       count
+   * - Histogram
+     - ``histogram``
+     - 256 live bins of 16-bit saturating energy with the binners' read
+       ports, and a snapshot of all 256 bins with the row read port
+   * - Cell store
+     - ``cell_store``
+     - Four banks of two events on 16 ``fakeram7_128x64`` macros, live and
+       snapshot slot counts (see *Cell-store bank map*)
+   * - Seed finder
+     - ``seed_finder``
+     - Three-row window over 18 columns, threshold and 3x3 maximum test,
+       seed list of ``SEED_DEPTH``
+   * - Halo
+     - ``halo``
+     - Transmit and receive registers at both edges, step check, boundary
+       seed arbitration
+   * - Cluster engine
+     - ``cluster_ctrl``, ``cluster_lane`` (x3), ``cluster_merge``
+     - Owner test, three column lanes with multiply-accumulate, merge into
+       the record
+   * - Output
+     - ``cluster_out``
+     - Record buffer of ``SEED_DEPTH`` + 2 entries, end-aligned schedule
+   * - APB
+     - ``apb_regs``, ``config_sync``, ``counter_sync``
+     - Registers in ``pclk``, configuration transfer to ``clk``, counters
+       in ``clk`` and their snapshot to ``pclk``
+   * - Wrappers
+     - ``sram_128x64``, ``fifo_ram_64x64``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - ``fakeram7_128x64``, ``fakeregfile_64x64``, ``ICGx1_ASAP7_75t_R``,
+       two-stage synchronizer, reset synchronizer
+
+Each stream writes its words into its FIFO as they arrive, and the four FIFOs
+are read together once all four hold the start of event with the same tag.
+Each released word carries its event's parity, because the first word of the
+next event can follow the last word of the current one by a single cycle.
+Every later stage picks its half of the histogram and the cell store from
+that parity.
+
+Event timeline
+--------------
+
+T is the cycle in which the last word of the event is on the pins of the
+latest stream. The cycle convention is the one of the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Step
+   * - T
+     - Last word on the pins
+   * - T + 1
+     - Last word in the input register, written into the FIFO at the end of
+       the cycle
+   * - T + 2
+     - FIFO read of the last word
+   * - T + 3
+     - Last word binned into the binner register
+   * - T + 4
+     - Last histogram update and cell-store write
+   * - T + 5
+     - Live histogram and slot counts copied to their snapshots, and the
+       live copies cleared at the same edge. A cell of the next event that
+       lands in this cycle starts a fresh sum.
+   * - T + 6 + r
+     - Seed finder reads row r (0 to 15) of the snapshot
+   * - T + 7 + s
+     - Halo word of step s (0 to 18) on the transmit ports
+   * - T + 8 + s
+     - Neighbour's word of step s in the receive register
+   * - T + 9 + r
+     - Row r tested, with rows r - 1 to r + 1 of all 18 columns present
+   * - T + 10 + r
+     - Seed flag of row r on the transmit ports (step r + 3)
+   * - T + 13 + r
+     - Boundary decision of row r final
+   * - T + 28
+     - Seed list final
+   * - T + 29 + 12i
+     - Seed i: owner test into registers (for i > 0 in the last read cycle
+       of seed i - 1)
+   * - T + 30 + 12i to T + 41 + 12i
+     - Seed i: each lane issues its 12 cell-store reads, one a cycle
+   * - T + L - n + 1 to T + L
+     - The n records leave in list order
+
+The read issued in cycle x reaches the lane input register at the end of
+cycle x + 1. Counting the owner-test register, the lane input register, the
+product, the accumulator, the record buffer and ``cl_data``, P = 6, so the
+least latency is 29 + 12 x ``SEED_DEPTH`` + 6, which is 227 at the built
+depth of 16. The owner test has its own register because, done in the read
+cycle, it was about 28 gate levels deep and missed the clock by 357 ps at
+placement (runs place-1 to place-5).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Scan shift
+     - Drives
+   * - ``clk``
+     - 1111 ps (900 MHz)
+     - 10000 ps (100 MHz)
+     - Everything but the APB registers
+   * - ``pclk``
+     - 10000 ps (100 MHz)
+     - 10000 ps
+     - ``apb_regs`` and the ``pclk`` side of both crossings
+
+The two clocks are asynchronous. Both have 30 ps of setup and 8 ps of hold
+uncertainty. Timing is closed at SS, 0.63 V and 100 C with on-chip variation
+of 5% early and late on cells and nets, and hold is also checked at FF. Both
+macro types have only a typical view, so their cells take a 10% derate each
+way.
+
+Clock gates sit on each live histogram bin, the snapshots, each output
+record, the seed window and the lane accumulators. Each gate is an
+``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with its test enable on
+``scan_en``.
+
+Two transfers cross between the clocks:
+
+* the configuration (both thresholds, L and a pending counter clear) goes to
+  ``clk`` by a request and acknowledge handshake, with the data held still
+  in ``pclk`` registers until the acknowledge returns,
+* a counter goes to ``pclk`` as a snapshot that ``clk`` takes on request and
+  holds while the acknowledge returns.
+
+Every request, acknowledge and status bit passes a ``sync_2ff``. Every path
+between the clocks therefore ends on a synchronizer's first stage or on held
+data. The constraints bound each such path to one ``clk`` period, without
+clock latency and with no hold check.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are each asserted asynchronously and released
+through a ``reset_sync`` in their own domain, so the domain leaves reset two
+edges after the input rises. ``test_mode`` bypasses both synchronizers.
+ASAP7's scan flops have no asynchronous reset, so control flops use the
+synchronized reset as a synchronous reset. Datapath flops (snapshots, seed
+window, record buffer and pipelines) have no reset. The live histogram and
+slot counts are cleared by reset through the same path that clears them at
+each snapshot.
+
+What each reset alone does at the ports is given in the interface
+specification, section *Resets*. In the design, a reset of either domain
+makes ``apb_regs`` send the whole configuration again, so both copies agree
+from the next event taken.
+
+Scan and test
+-------------
+
+Every flop except the synchronizer and reset-synchronizer stages is scanned.
+Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched
+by placement after the first global placement. Chains 0 to 14 hold the
+``clk`` flops in about equal lengths and chain 15 the ``pclk`` flops, so no
+chain crosses a clock. ``SDFHx1`` has only an inverted output, so a chain
+inverts once per flop. ``scan_en`` gets a buffer tree.
+
+The modes and the constraint file of each are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - Constraints
+   * - ``func``
+     - 1111 ps
+     - 0
+     - 0
+     - ``constraints/clu_func.sdc``
+   * - ``shift``
+     - 10000 ps
+     - 1
+     - 1
+     - ``constraints/clu_shift.sdc``
+   * - Layout flow
+     - 1111 ps
+     - free
+     - free
+     - ``constraints/clu_flow.sdc``
+
+The layout flow uses one file in which ``scan_en`` and ``test_mode`` are free,
+so shift and capture paths are timed at the function clock and get their
+hold repaired. Sign-off then times ``func`` and ``shift`` with their own
+files. The capture cycle at the shift clock with ``test_mode`` high has no
+sign-off mode of its own. The flow file covers it at the function clock.
+
+Floorplan
+---------
+
+The core is a rectangle whose east-west side is 1.6 times its north-south
+side, sized for 52% utilization at the start of placement:
+
+    core area = (A\ :sub:`cells` + 6,715 um\ :sup:`2`) / 0.52,
+    height = sqrt(core area / 1.6), width = 1.6 x height
+
+A\ :sub:`cells` is the area of the standard cells after the flops are mapped
+to scan flops, which adds 0.0729 um\ :sup:`2` a flop. The macro area is
+16 x 16.72 x 21.6 + 4 x 8.36 x 28.0 = 6,715 um\ :sup:`2`. The flow computes
+the outline from the synthesized netlist. The plan's first estimate of
+11,500 um\ :sup:`2` of cells gave a core of about 237 by 148 um. Run place-5
+(53,386 synthesized cells, 16,883 flops) gave A\ :sub:`cells` =
+9,852.5 um\ :sup:`2` and a core of 225.83 by 141.21 um, at 51.95% at the
+start of placement.
+
+The layout follows the data from west to east:
+
+#. The four FIFOs stand in a column along the west edge, mirrored so that
+   their pins face east, each beside its stream's pins, stream 0 northmost.
+#. The binners, the histogram and its snapshot fill a band about 80 um wide
+   east of the FIFOs, in stream order from north to south. The seed finder
+   and the halo logic sit on the east side of this band, with the
+   ``halo_n`` ports on the north edge above them and the ``halo_s`` ports
+   below them.
+#. The cell store is four columns of four macros between x = 95 and 195 um,
+   one column for each bank, about 86 um tall and centred north to south.
+   The macros are mirrored so their pins face east into an 8 um channel that
+   holds the bank's address, write data and select logic. Each macro input
+   has room for about five hold buffers.
+#. The lanes and the merge stage sit east of the macro columns, and the
+   record buffer and the ``cl_*`` output registers stand along the east edge
+   in a zone about 40 um wide.
+#. APB, scan, clocks, resets and ``sector_id`` enter on the south edge east
+   of the ``halo_s`` ports, with the APB registers beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``rx0_*`` to ``rx3_*``
+   * - East
+     - ``cl_valid``, ``cl_data``
+   * - North
+     - ``halo_n_tx_*``, ``halo_n_rx_*``
+   * - South
+     - ``halo_s_tx_*``, ``halo_s_rx_*``, then ``apb_*``, ``scan_*``,
+       ``test_mode``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,
+       ``sector_id``
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+and M2 rails, straps on M5 to M7, and an M8 and M9 mesh over them. The chip
+feeds the block at bump sites on its M9 straps, assumed 50 um apart for
+each rail. The static drop may be at most 2% on each rail.
+
+The power estimate is 25.2 mW for the macros (1.2 mW for each of the 16
+``fakeram7_128x64`` and 1.5 mW for each of the 4 ``fakeregfile_64x64``) and
+about 30 mW for the logic at 900 MHz. Both are assumptions of the plan.
+
+Timing budgets
+--------------
+
+The port budgets count from the mean clock arrival at the registers. All
+figures are at SS, 0.63 V and 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - Stream pin to input register
+     - 1111 - 600 - 30 = 481 ps, less the 5% derate
+   * - Output register to cluster pin
+     - 1111 - 450 - 30 = 631 ps
+   * - Halo register to pin, and pin to register
+     - 390 ps each way, the part of the path that the neighbour's
+       constraints leave to this block. Registers stand at the pins, and
+       the constraints set the halo delays to 1111 - 390 - 30 = 691 ps,
+       tighter than the interface's 390 ps.
+   * - Cell-store read
+     - About 450 ps of 1025 ps: 240 ps of access (218 ps and the 10% derate
+       of a typical-only view), the macro select, the bank select and up to
+       100 um of wire
+   * - APB, each way
+     - 10000 - 4000 - 30 = 5970 ps
+   * - Scan ports, each way
+     - 60% of the ``clk`` period less 30 ps, since the scan ports take 40%
+       of the period outside
+   * - ``sector_id`` to its registers
+     - 90% of the ``clk`` period less 30 ps. The strap is tied at chip level
+       and is timed only to keep its paths bounded.
+   * - ``rst_n`` and ``presetn``
+     - No input delay. Each is bounded by 1111 ps (``rst_n``) or 10000 ps
+       (``presetn``) from the pin, with no hold check.
+
+The link from sector 5 to sector 0 is not abutted, and its budget is set at
+chip integration.
+
+Drivers and loads
+-----------------
+
+Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_R`` of the
+SS library, a driver weaker than the chip will use. The output loads are the
+wire to the next cell plus that cell's input (about 0.5 fF), with
+0.173 fF/um of wire from the platform's average signal layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Wire assumed
+     - Load
+   * - ``halo_*`` (abutted neighbour)
+     - 20 um
+     - 4 fF
+   * - ``rx*``, ``cl_*`` (die edge)
+     - 100 um
+     - 18 fF
+   * - Ports on the south edge
+     - 50 um
+     - 10 fF
+
+Size
+----
+
+The plan's count of flops at depth 24 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Flops
+   * - Histogram, live and snapshot
+     - 8,192
+   * - Slot counts, live and snapshot
+     - 1,536
+   * - Record buffer, 26 entries
+     - 3,328
+   * - Seed window, delay row and list
+     - 1,700
+   * - Receive, binner pipelines, store ports, lanes, APB
+     - about 4,000
+
+With about 28,000 logic cells and 300 clock gates and repair buffers, the
+block comes to about 50,000 instances. The largest logic items are the
+histogram read ports (about 5,500 cells), the live histogram's clear
+(4,096), the record read multiplexer (2,300), nine multipliers, 128
+comparators and the slot counters. Each step of ``SEED_DEPTH`` moves about
+400 cells. These figures are the plan's estimate and rest on no run.
+
+Synthesis maps to RVT and LVT cells. Timing repair alone may use SLVT, and a
+project script holds SLVT under 25% of the instances.
+
+Seed-list depth
+---------------
+
+``SEED_DEPTH`` may be set from 16 to 28. It is set from the cell count of
+the first synthesis of the full RTL, to the value that comes nearest 50,000
+instances. No depth in the range reaches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SEED_DEPTH``
+     - Synthesized cells
+     - Run
+   * - 24
+     - 58,032
+     - trial-1
+   * - 20
+     - 55,730
+     - depth-20
+   * - 16
+     - 53,386
+     - place-5
+
+Each step of depth moves about 590 cells, not the plan's 400. The block is
+built at depth 16, the count nearest 50,000, and the plan's size is
+corrected to about 57,000 placed instances (57,259 in run place-5). The
+largest items above the plan's estimate are the histogram (22,700 cells, of
+which about 4,100 are inverters behind the flops' inverted outputs) and the
+seed finder's list and comparators. No function was cut or added to reach
+a size.
