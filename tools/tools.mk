@@ -18,9 +18,19 @@ PNR_BATCH = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
 PNR_RUN = $(PNR_BATCH) -log $(2) $(1)
 PNR_VERSION = $(PNR_TOOL) --version
 
+# Bounds of the layout tool's own tree builder, in ps: skew kept for the port budgets and
+# the clock slew limit of sign-off, which the builder would otherwise spend on timing
+PNR_CTS_ARGS := -max_skew 30 -max_slew 60
+export PNR_CTS_ARGS
+
 # Simulation
 SIM_TOOL := poppy
 SIM_VERSION = $(SIM_TOOL) --version
+SIM_CHECK_THREADS ?= 3
+
+# Four-state runs of the project's checks: $(call SIM_CHECK_RUN,top,file list), and the netlist form without timing
+SIM_CHECK_RUN = $(SIM_TOOL) sim --threads $(SIM_CHECK_THREADS) --build-threads $(SIM_CHECK_THREADS) --top $(1) -f $(2)
+SIM_NETLIST_RUN = $(SIM_TOOL) sim --threads $(SIM_CHECK_THREADS) --build-threads $(SIM_CHECK_THREADS) -nospecify --top $(1) -f $(2)
 
 # Equivalence
 EQUIV_TOOL := eqcheck
