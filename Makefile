@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 -include tb/tb.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 
@@ -21,6 +22,10 @@ help:
 	@echo "make check-floorplan-selftest  the floorplan check on the bad inputs of tests/cases/floorplan"
 	@echo "make check-layout-selftest     the flow's own layout checks on bad inputs"
 	@echo "make check-vt                  SLVT share of the placed design"
+	@echo "make scan-sim                  scan shift of the placed netlist through all 16 chains"
+	@echo "make scan-sim-selftest         the scan shift check on the stitching faults of tests/cases/scan"
+	@echo "make xcheck                    four-state reset check of the RTL outputs"
+	@echo "make xcheck-selftest           the reset check on an RTL copy with one reset taken out"
 	@echo "make checks                    all checks of the layout flow"
 	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
@@ -30,7 +35,7 @@ help:
 flow: place image
 
 checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftest check-layout-selftest \
-  check-vt equivalence
+  check-vt equivalence scan-sim scan-sim-selftest xcheck xcheck-selftest
 
 ci: checks model-test bench ring signoff-function signoff-early
 

@@ -1,0 +1,49 @@
+# Scan and reset checks by simulation
+
+# Netlist of the scan shift run and the stage that writes it, with its chain list
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_STAGE ?= place
+SCAN_CHAIN_LIST ?= $(SCAN_CHAINS)
+SCAN_OUT := $(BUILD)/scan
+SCAN_TIMEOUT_S ?= 600
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --top $(TOP) --kit-models $(CELL_MODELS) \
+  --models $(TB_MODELS) --timeout $(SCAN_TIMEOUT_S) --simulator '$(call SIM_NETLIST_RUN,{top},{files})'
+
+# Reset testbench on the RTL
+XCHECK_OUT := $(SCAN_OUT)/xcheck
+XCHECK_FILES = $(TB_MODELS) $(RTL_FILES) tb/reset_xcheck_tb.sv
+
+# Run a reset testbench with $(call XCHECK_RUN,file list,log), passing when its last line is XCHECK PASS
+define XCHECK_RUN
+start=$$(date +%s); \
+$(call SIM_CHECK_RUN,reset_xcheck_tb,$(1)) > $(2) 2>&1; status=$$?; \
+grep '^xcheck:\|^XCHECK' $(2); \
+echo "xcheck: simulation exit $$status after $$(( $$(date +%s) - start )) s, log $(2)"; \
+test $$status -eq 0 && test "$$(grep -v '^\s*$$' $(2) | tail -n 1)" = "XCHECK PASS" && ! grep -q '^XCHECK FAIL' $(2)
+endef
+
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest
+
+scan-sim: $(SCAN_STAGE)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) --work $(SCAN_OUT)/shift \
+	  --results $(SCAN_OUT)/shift/results.json
+
+scan-sim-selftest: $(SCAN_STAGE)
+	$(PYTHON) scripts/scan_shift_selftest.py --case tests/cases/scan/chain_faults.json --netlist $(SCAN_NETLIST) \
+	  --chains $(SCAN_CHAIN_LIST) --work $(SCAN_OUT)/selftest -- $(SCAN_SHIFT)
+
+xcheck:
+	@mkdir -p $(XCHECK_OUT)
+	@printf '%s\n' $(abspath $(XCHECK_FILES)) > $(XCHECK_OUT)/files.f
+	@$(call XCHECK_RUN,$(XCHECK_OUT)/files.f,$(XCHECK_OUT)/xcheck.log)
+
+# The RTL copy with one reset taken out must fail the same run
+xcheck-selftest:
+	@rm -rf $(XCHECK_OUT)/selftest && mkdir -p $(XCHECK_OUT)/selftest
+	@$(PYTHON) scripts/xcheck_selftest.py --case tests/cases/xcheck/apb_ready_unreset.json \
+	  --out $(XCHECK_OUT)/selftest --files $(abspath $(XCHECK_FILES))
+	@if $(call XCHECK_RUN,$(XCHECK_OUT)/selftest/files.f,$(XCHECK_OUT)/selftest/xcheck.log); then \
+	  echo "MISS  an unreset control register passed the reset check"; exit 1; fi
+	@$(PYTHON) scripts/xcheck_selftest.py --case tests/cases/xcheck/apb_ready_unreset.json \
+	  --out $(XCHECK_OUT)/selftest --judge $(XCHECK_OUT)/selftest/xcheck.log
