@@ -524,6 +524,13 @@ rises is not seen. A frame whose start was missed has no start of event, so
 the other streams' window fails and the event is discarded and counted.
 Counters restart from 0.
 
+When ``rst_n`` has been low for at least 100 cycles with ``presetn`` high,
+the APB side has already raised its transfer, and the core is ready for a
+start of event in cycle *r* + 4, where *r* is the first cycle in which
+``rst_n`` is 1. A start of event before cycle *r* + 4 is not seen. With
+``test_mode`` = 1 the first start of event seen is in cycle *r* + 2. After a
+shorter reset the first start seen can come later.
+
 While ``presetn`` is low, ``apb_ready`` is 0 and no access completes. After it
 rises the APB registers hold their reset values, and the whole set is sent to
 the core, so both copies agree from the next event taken. The core's events

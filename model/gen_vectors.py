@@ -51,6 +51,11 @@ COUNTER_DEADLINE = 400
 ACCESS_DEADLINE = 1000
 TAIL = 40
 
+# Least length of a long core reset, and the first start of event seen after it in cycles after rst_n rises
+LONG_CORE_RESET = 100
+FIRST_START = 4
+TEST_MODE_FIRST_START = 2
+
 
 def id_value(sector):
     return model.SEED_DEPTH | model.LATENCY_MIN << 8 | sector << 24
@@ -195,6 +200,41 @@ def noise_bins(rng, count, top):
     return bins
 
 
+def first_seed_pair(rng, column, place, group, order):
+    """Seed 0 at (0, column) and the seed at list place `place` two rows below it, sharing row 1.
+
+    The two energies agree above the four-bit group `group` and differ by one
+    in it; `order` tells which seed is higher, or makes them equal.
+    """
+    def energy(upper, value):
+        lower = rng.randrange(1 << 4 * group)
+        return upper << 4 * (group + 1) | value << 4 * group | lower
+
+    upper = rng.randrange(1 << 4 * (3 - group)) if group < 3 else 0
+    if group < 3:
+        upper |= 1 << 4 * (2 - group)
+    value = rng.randint(1 if group == 3 else 0, 14)
+    low = energy(upper, value)
+    high = energy(upper, value + 1)
+    first, later = {"above": (low, high), "below": (high, low), "equal": (high, high)}[order]
+
+    # Equal fillers between the two, clear of both windows
+    fillers = [(row, spot) for row in (0, 1) for spot in range(column + 3, model.COLUMNS)][:place - 1]
+    assert len(fillers) == place - 1
+    filler = rng.randint(0x100, 0xF00)
+    bins = {spot: [filler] for spot in fillers}
+    bins[(0, column)] = [first]
+    bins[(2, column)] = [later]
+
+    # Low cells in the shared row and around the two seeds
+    for spot in range(column - 1, column + 2):
+        if 0 <= spot < model.COLUMNS:
+            bins[(1, spot)] = [rng.randint(8, 60) for _ in range(rng.randint(1, 2))]
+    bins[(0, column + 1)] = [rng.randint(8, 60)]
+    bins[(3, column)] = [rng.randint(8, 60)]
+    return bins
+
+
 def trim(cells, per_stream):
     """Keeps at most per_stream cells of each stream."""
     kept = []
@@ -253,12 +293,18 @@ class Scenario:
         for unit in self.units:
             self.read(RELEASE + 4, unit, ID, first=True)
 
-    def core_reset(self, fall, rise, ready):
+    def core_reset(self, fall, rise, ready=None):
+        """A core reset. Without a ready cycle the reset is long, and the first start seen follows from the mode."""
         unit = self.dut
         self.reset_entries += [(fall, RST_N, 0, unit), (rise, RST_N, 1, unit)]
+        if ready is None:
+            assert rise - fall >= LONG_CORE_RESET
+            ready = rise + (TEST_MODE_FIRST_START if self.test_mode else FIRST_START)
+        else:
+            self.unsure[unit].append((rise + 2, ready))
         self.resets[unit].append((fall, ready))
-        self.unsure[unit].append((rise + 2, ready))
         self.configs[unit].append((ready, config_of(self.registers[unit])))
+        return ready
 
     def hold_write(self, cycle, address, data):
         """A configuration write while the core is in reset, taken by the core when it is ready."""
@@ -543,6 +589,36 @@ def full_event_cells(rng, seeds=30, noise=160, offset=None):
     return make_cells(rng, bins)
 
 
+def first_starts_after_reset(scenario):
+    """Two long core resets after the traffic, with starts at the first cycle seen and one cycle before it."""
+    rng = scenario.rng
+    dut = scenario.dut
+
+    def busy():
+        return {sector: full_event_cells(rng, seeds=20) for sector in range(SECTORS)}
+
+    # All four starts in the first cycle that the core sees
+    ring = scenario.run()
+    fall = max(event.last_activity() for event in ring.events[dut]) + 10
+    rise = fall + LONG_CORE_RESET
+    ready = scenario.core_reset(fall, rise)
+    scenario.poll(rise + 5, dut, mask=0x3, value=0, deadline=rise + 280)
+    scenario.event(ready, busy())
+
+    # Stream 0 a cycle early, so that the window of the other three fails
+    ring = scenario.run()
+    fall = max(event.last_activity() for event in ring.events[dut]) + 10
+    rise = fall + LONG_CORE_RESET
+    ready = scenario.core_reset(fall, rise)
+    scenario.poll(rise + 5, dut, mask=0x3, value=0, deadline=rise + 280)
+    partial = {sector: make_cells(rng, shower_bins(rng, lattice_centres(rng, 10), cells=(1, 2)))
+               for sector in range(SECTORS)}
+    scenario.event(ready, partial, sector_offsets={dut: (-1, 0, 0, 0)})
+
+    # One more event after the failed window
+    scenario.event(ready + model.FRAME_CYCLES + 10, busy())
+
+
 def scenario_workload(seed=11):
     for attempt in range(20):
         scenario = Scenario("workload", dut=2, seed=seed + attempt)
@@ -631,7 +707,8 @@ def scenario_limits(seed=31):
     """Bin truncation, saturation, thresholds at their edges and seed-list overflow."""
     scenario = Scenario("limits", dut=2, seed=seed)
     scenario.notes.append("bin truncation, saturation, seed-list overflow with a shared boundary seed, "
-                          "seed energies one bit apart, every bin a seed at each power of two")
+                          "seed energies one bit apart, seed 0 against a later seed at each list place, "
+                          "every bin a seed at each power of two, a seed threshold of 0")
     rng = scenario.rng
     scenario.boot()
     base = FIRST_EVENT
@@ -688,6 +765,17 @@ def scenario_limits(seed=31):
             scenario.event(base, {2: make_cells(rng, bins)})
             base += model.FRAME_CYCLES
 
+    # Seed 0 against a later seed two rows below it, at each place of the list
+    cases = [(place, group, "above") for place in range(1, model.SEED_DEPTH) for group in range(4)]
+    cases += [(place, (place + 1) % 4, "below") for place in range(1, model.SEED_DEPTH)]
+    cases += [(place, 0, "equal") for place in range(3, model.SEED_DEPTH, 3)]
+    pairs = {}
+    for number, (place, group, order) in enumerate(cases):
+        column = number % 4
+        scenario.event(base, {2: make_cells(rng, first_seed_pair(rng, column, place, group, order))})
+        pairs[base] = (column, place)
+        base += model.FRAME_CYCLES
+
     # Every bin at one power of two with the seed threshold there, so that each bin is a seed
     for bit in range(16):
         take = base - model.FRAME_CYCLES
@@ -696,8 +784,23 @@ def scenario_limits(seed=31):
         scenario.event(base, {sector: make_cells(rng, bins) for sector in range(SECTORS)})
         base += model.FRAME_CYCLES
 
+    # A seed threshold of 0 with a few cells, so that every empty bin of rows 0 to 15 is a seed
+    take = base - model.FRAME_CYCLES
+    scenario.configure(take + 10, base - 5, [(CELL_THRESHOLD, 0x0004), (SEED_THRESHOLD, 0)])
+    scenario.event(base, {sector: make_cells(rng, shower_bins(rng, lattice_centres(rng, 4), cells=(1, 2)))
+                          for sector in range(SECTORS)})
+    base += model.FRAME_CYCLES
+
     ring = scenario.run()
     end = max(event.last_activity() for event in ring.events[2]) + 10
+
+    # Check the list places of the pairs
+    for event in ring.events[2]:
+        if min(event.soe) in pairs:
+            column, place = pairs[min(event.soe)]
+            assert event.listed[0] == (0, column) and event.listed[place] == (2, column), \
+                f"limits: seed pair at place {place} listed as {event.listed}"
+
     scenario.read_counters(end)
     return scenario
 
@@ -951,7 +1054,8 @@ def scenario_config(seed=61):
 def scenario_core_reset(seed=71):
     """rst_n alone while events flow."""
     scenario = Scenario("core_reset", dut=1, seed=seed)
-    scenario.notes.append("rst_n alone in mid-traffic, writes during reset, missed starts after it")
+    scenario.notes.append("rst_n alone in mid-traffic, writes during reset, missed starts after it, "
+                          "starts of event at the first cycle seen after a long rst_n and one cycle before it")
     rng = scenario.rng
     scenario.boot()
     dut = 1
@@ -992,6 +1096,9 @@ def scenario_core_reset(seed=71):
     for _ in range(3):
         scenario.event(base, busy())
         base += frame
+
+    # Long resets with starts at the first cycle seen
+    first_starts_after_reset(scenario)
 
     ring = scenario.run()
     end = max(event.last_activity() for event in ring.events[dut]) + 10
@@ -1037,7 +1144,8 @@ def scenario_test_mode(seed=111):
     """Both resets alone with test_mode set, which bypasses their synchronizers."""
     scenario = Scenario("test_mode", dut=5, seed=seed)
     scenario.test_mode = True
-    scenario.notes.append("test_mode 1 and scan_en 0: presetn and rst_n alone without their synchronizers")
+    scenario.notes.append("test_mode 1 and scan_en 0: presetn and rst_n alone without their synchronizers, "
+                          "starts of event at the first cycle seen after a long rst_n and one cycle before it")
     rng = scenario.rng
     scenario.boot()
     dut = 5
@@ -1057,7 +1165,7 @@ def scenario_test_mode(seed=111):
     scenario.read(rise, unit, LATENCY, first=True)
     scenario.poll(rise + 30, unit, mask=0x1, value=0, deadline=takes[1] - 5)
 
-    # rst_n after the traffic, then one more event
+    # A short rst_n after the traffic, then one more event
     ring = scenario.run()
     fall = max(event.last_activity() for event in ring.events[dut]) + 10
     rise = fall + 20
@@ -1065,6 +1173,9 @@ def scenario_test_mode(seed=111):
     scenario.core_reset(fall, rise, ready)
     scenario.poll(rise + 5, unit, mask=0x3, value=0, deadline=ready)
     scenario.event(ready + 20, {sector: full_event_cells(rng, seeds=20) for sector in range(SECTORS)})
+
+    # Long resets with starts at the first cycle seen
+    first_starts_after_reset(scenario)
 
     ring = scenario.run()
     end = max(event.last_activity() for event in ring.events[dut]) + 10

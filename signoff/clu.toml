@@ -78,3 +78,10 @@ load_ff = 18
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Scan stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement, and scan_out is tied low in the RTL"
