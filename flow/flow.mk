@@ -22,6 +22,9 @@ LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
 slow_libs = $(foreach group,$(LIB_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(1)_SS_nldm_*.lib*))
 SYNTH_LIBS := $(call slow_libs,RVT) $(call slow_libs,LVT)
 LAYOUT_LIBS := $(SYNTH_LIBS) $(call slow_libs,SLVT)
+
+# Fast-corner libraries, paired with the slow ones by name
+FAST_LIBS := $(subst _SS_,_FF_,$(LAYOUT_LIBS))
 MACRO_LIST := $(BUILD)/platform/macros.list
 
 # Synthesis settings
@@ -40,11 +43,39 @@ PLACED_NETLIST := $(OUT)/place/$(TOP)_placed.v
 SCAN_CHAINS := $(OUT)/place/scan_chains.txt
 PLACED_IMAGE := $(OUT)/images/$(TOP)_placed.png
 EQUIV_DIR = $(shell realpath -m $(OUT))/equivalence
+CTS_DB := $(OUT)/cts/cts.odb
+CTS_DEF := $(OUT)/cts/cts.def
+GRT_DB := $(OUT)/route/global_route.odb
+GRT_DEF := $(OUT)/route/global_route.def
+GRT_GUIDES := $(OUT)/route/global_route.guide
+ROUTE_DB := $(OUT)/route/route.odb
+ROUTE_DEF := $(OUT)/route/route.def
+
+# Final layout and hand-off views
+# FINAL_SOURCE_DB names the routed database that the final stage starts from, so that a
+# stage of routed ECOs can be put between routing and the final stage.
+FINAL_SOURCE_DB ?= $(ROUTE_DB)
+FINAL_DIR := $(OUT)/final
+FINAL_DB := $(FINAL_DIR)/$(TOP).odb
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_LEF := $(FINAL_DIR)/$(TOP).lef
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+ROUTED_IMAGE := $(OUT)/images/$(TOP)_routed.png
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_ALLOW_EMPTY := fake.*
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(sort $(wildcard $(BUILD)/platform/lef/*.lef))
+VIEW_CORNERS := slow fast
+MODES := func shift
 
 export TOP PLATFORM_DIR MACRO_LIST LAYOUT_LIBS SYNC_LIST NETLIST FUNC_SDC LAYOUT_SDC SDC_READ_DIR
 export FLOORPLAN_DB FLOORPLAN_DEF PLACE_DB PLACED_DEF PLACED_NETLIST SCAN_CHAINS
+export FAST_LIBS CTS_DB CTS_DEF GRT_DB GRT_DEF GRT_GUIDES ROUTE_DB ROUTE_DEF
+export FINAL_SOURCE_DB FINAL_DB FINAL_DEF FINAL_LEF FINAL_NETLIST
 
 LAYOUT_COMMON := flow/settings.tcl flow/read_libraries.tcl $(MACRO_LIST)
+CORNER_COMMON := flow/settings.tcl flow/read_corners.tcl flow/layer_rc.tcl flow/layout_checks.tcl $(MACRO_LIST)
 
 .PHONY: platform synth floorplan place
 
@@ -89,6 +120,105 @@ place: floorplan
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/place_report.log
 	@$(PYTHON) scripts/timing_by_unit.py $(OUT)/place/reports/endpoints.rpt > $(OUT)/place/reports/units.rpt
 	@cat $(OUT)/place/reports/summary.rpt $(OUT)/place/reports/units.rpt
+
+# Clock tree and timing repair at both corners
+.PHONY: cts
+
+cts: place
+	@mkdir -p $(OUT)/cts
+	@CTS_REPORT_DIR=$(OUT)/cts/reports $(call STAMP,cts) --inputs $(PLACE_DB) $(SDC_FILES) $(CORNER_COMMON) \
+	  flow/cts.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" "$(PNR_CTS_ARGS)" \
+	  --outputs $(CTS_DB) $(CTS_DEF) -- \
+	  $(call PNR_RUN,flow/cts.tcl,$(LOGS)/cts.log)
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/cts.log
+	@$(PYTHON) scripts/check_vt.py $(CTS_DEF)
+
+# Global route with timing repair on its estimates
+.PHONY: global-route
+
+global-route: cts
+	@mkdir -p $(OUT)/route
+	@GRT_REPORT_DIR=$(OUT)/route/global_reports $(call STAMP,global_route) --inputs $(CTS_DB) $(SDC_FILES) $(CORNER_COMMON) \
+	  flow/global_route.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" \
+	  --outputs $(GRT_DB) $(GRT_DEF) $(GRT_GUIDES) -- \
+	  $(call PNR_RUN,flow/global_route.tcl,$(LOGS)/global_route.log)
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/global_route.log
+	@$(PYTHON) scripts/check_vt.py $(GRT_DEF)
+
+# Detailed route, fill, and timing on extracted wires at both corners
+.PHONY: route
+
+route: global-route
+	@ROUTE_REPORT_DIR=$(OUT)/route/reports $(call STAMP,route) --inputs $(GRT_DB) $(GRT_GUIDES) $(SDC_FILES) $(CORNER_COMMON) flow/route.tcl \
+	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(ROUTE_DB) $(ROUTE_DEF) -- \
+	  $(call PNR_RUN,flow/route.tcl,$(LOGS)/route.log)
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/route.log
+	@REPORT_DB=$(ROUTE_DB) REPORT_DIR=$(OUT)/route/reports \
+	  $(call STAMP,route_report) --inputs $(ROUTE_DB) $(SDC_FILES) $(CORNER_COMMON) flow/routed_timing.tcl \
+	  flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(OUT)/route/reports/summary.rpt -- \
+	  $(call PNR_RUN,flow/routed_timing.tcl,$(LOGS)/route_report.log)
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/route_report.log
+	@cat $(OUT)/route/reports/violations.rpt $(OUT)/route/reports/summary.rpt $(OUT)/route/reports/clocks.rpt
+
+# Final database, DEF, abstract, netlist and GDS
+.PHONY: final handoff routed-image
+
+final: route
+	@mkdir -p $(FINAL_DIR)
+	@$(call STAMP,final) --inputs $(FINAL_SOURCE_DB) $(CORNER_COMMON) flow/final.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" \
+	  --outputs $(FINAL_DB) $(FINAL_DEF) $(FINAL_LEF) $(FINAL_NETLIST) -- \
+	  $(call PNR_RUN,flow/final.tcl,$(LOGS)/final.log)
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/final.log
+	@$(call STAMP,gds) --inputs $(FINAL_DEF) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS) $(CELL_GDS) \
+	  --values "$(GDS_ALLOW_EMPTY)" --outputs $(FINAL_GDS) -- \
+	  $(GDS_PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(FINAL_GDS)
+
+# Hand-off views of the block
+handoff: final routed-image $(foreach corner,$(VIEW_CORNERS),view-$(corner)) $(foreach mode,$(MODES),sdc-$(mode))
+	@ls -l $(FINAL_DIR)/$(TOP).* $(FINAL_DIR)/$(TOP)_*
+
+# Liberty and SPEF of each corner, each written in a session with that corner alone
+view-%: final
+	@$(PYTHON) flow/view_sdc.py --out-dir $(FINAL_DIR)/sdc_views $(FUNC_SDC)
+	@VIEW_CORNER=$* VIEW_SDC=$(FINAL_DIR)/sdc_views/$(basename $(notdir $(FUNC_SDC)))_views.sdc \
+	  VIEW_SPEF=$(FINAL_DIR)/$(TOP)_$*.spef VIEW_LIB=$(FINAL_DIR)/$(TOP)_$*.lib \
+	  $(call STAMP,view_$*) --inputs $(FINAL_DB) $(SDC_FILES) $(CORNER_COMMON) flow/views.tcl flow/view_sdc.py \
+	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(FINAL_DIR)/$(TOP)_$*.spef $(FINAL_DIR)/$(TOP)_$*.lib -- \
+	  $(call PNR_RUN,flow/views.tcl,$(LOGS)/view_$*.log)
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/view_$*.log
+
+# Constraints of each mode as the timer reads them on the final layout
+sdc-%: view-slow
+	@VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/$(TOP)_slow.spef MODE_SDC=constraints/$(TOP)_$*.sdc \
+	  MODE_SDC_OUT=$(FINAL_DIR)/$(TOP)_$*.sdc \
+	  $(call STAMP,sdc_$*) --inputs $(FINAL_DB) $(FINAL_DIR)/$(TOP)_slow.spef $(SDC_FILES) $(CORNER_COMMON) flow/mode_sdc.tcl \
+	  --values "$(LAYOUT_LIBS)" --outputs $(FINAL_DIR)/$(TOP)_$*.sdc -- \
+	  $(call PNR_RUN,flow/mode_sdc.tcl,$(LOGS)/sdc_$*.log)
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/sdc_$*.log
+
+# The GDS merge on a cell without layout, which must stop it
+.PHONY: check-gds-selftest
+
+check-gds-selftest: final
+	@mkdir -p $(OUT)/selftest
+	@$(GDS_PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(CELL_GDS) --out $(OUT)/selftest/no_macro_layout.gds > $(OUT)/selftest/gds.log 2>&1; \
+	  status=$$?; tail -1 $(OUT)/selftest/gds.log; test $$status -eq 1 && echo "pass  macro without layout: the merge stopped"
+
+# Equivalence of the final netlist and the RTL, with the tree, repair and hold cells in it
+.PHONY: equivalence-final
+
+equivalence-final: private PLACED_NETLIST = $(FINAL_NETLIST)
+equivalence-final: private EQUIV_DIR = $(shell realpath -m $(OUT))/equivalence_final
+equivalence-final: final
+	$(EQUIV_CHECK)
+
+routed-image: final
+	@mkdir -p $(dir $(ROUTED_IMAGE))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(ROUTED_IMAGE) \
+	  $(OPENROAD) -no_splash -exit flow/routed_image.tcl > $(LOGS)/routed_image.log 2>&1 || { tail -20 $(LOGS)/routed_image.log; exit 1; }
+	@echo "image: $(ROUTED_IMAGE)"
 
 # Project checks of the placed design
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

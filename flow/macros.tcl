@@ -35,13 +35,17 @@ if {[llength $fifos] != 4 || [llength $banks] != 16} {
   error "macros: found [llength $fifos] FIFOs and [llength $banks] cell-store macros, expected 4 and 16"
 }
 
+# Put macro origins only on rows where the M4 pins meet the M4 tracks, or the router finds no way in
+set macro_grid [expr {$macro_row_step * $row_height}]
+set macro_origin [expr {$core_y0 + $macro_row_phase * $row_height}]
+
 # Place the FIFO column flush with the west edge, stream 0 northmost
 set slot_height [expr {($core_y1 - $core_y0) / 4.0}]
 foreach entry $fifos {
   lassign $entry stream inst
   lassign [macro_size $inst] width height
   set y [expr {$core_y1 - ($stream + 0.5) * $slot_height - $height / 2.0}]
-  set y [snap_to_rows $y $core_y0 $row_height]
+  set y [snap_to_rows $y $macro_origin $macro_grid]
   place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation $macro_orient -exact
 }
 
@@ -59,12 +63,14 @@ set fifo_x1 [expr {$core_x0 + [lindex [macro_size [lindex $fifos 0 1]] 0]}]
 if {$store_x0 - $fifo_x1 < 0.9 * $binner_band * $scale} {
   error [format "macros: the binner band is %.1f um wide, planned %.1f um" [expr {$store_x0 - $fifo_x1}] [expr {$binner_band * $scale}]]
 }
-set column_top [expr {($core_y0 + $core_y1) / 2.0 + 2.0 * $store_height}]
-set column_top [snap_to_rows $column_top $core_y0 $row_height]
+# Leave one step of the macro grid between the macros of a column, since the pins at the top
+# of one macro cannot be reached beside the obstruction of the next one
+set column_top [expr {($core_y0 + $core_y1) / 2.0 + 2.0 * $store_height + 1.5 * $macro_grid}]
+set column_top [snap_to_rows $column_top $macro_origin $macro_grid]
 foreach entry $banks {
   lassign $entry bank slot inst
   set x [expr {$store_x0 + $bank * $column_pitch}]
-  set y [expr {$column_top - ($slot + 1) * $store_height}]
+  set y [expr {$column_top - ($slot + 1) * $store_height - $slot * $macro_grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orient -exact
 }
 puts [format "macros: cell store from x = %.2f to %.2f um, column pitch %.2f um" $store_x0 $store_x1 $column_pitch]

@@ -25,6 +25,11 @@ set east_zone 40.0
 set halo_x 0.54
 set halo_y 0.54
 
+# Rows of 0.27 um meet the M4 tracks (0.048 um pitch, offset 0.012 um) every eighth row, from the
+# fourth row above the core edge at 1.08 um
+set macro_row_step 8
+set macro_row_phase 4
+
 # Pins
 set pin_hor_layer M6
 set pin_ver_layer M5
@@ -55,10 +60,31 @@ set clk_chains 15
 set pclk_chain 15
 set scan_enable_port scan_en
 
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # Placement
 set place_density 0.65
 set place_dont_use {*_SL SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set macro_clock_pins {clk wclk rclk}
+
+# Timing repair after the tree
+set repair_dont_use {SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Hold repair may use the delay cells but HB1xp67, which drove macro data pins past their slew limit.
+set hold_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 10
+set hold_margin 5
+set slew_margin 10
+set cap_margin 10
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Pictures
+set image_width 800

@@ -9,3 +9,12 @@ place-4,rtl/ with the cluster control and merge and output changed,place,-64.4,-
 place-5,as place-4 with the next revision of the constraints,place,-68.5,-252.4,11.3,0.0990,not run,10171.2,57259,53,runs/place-3.rst
 place-5-repair,as place-5,setup repair with RVT and LVT cells after placement (probe),51.7,0.0,not timed,not recorded,not run,not recorded,not recorded,53,runs/place-3.rst
 depth-20,as place-5 with SEED_DEPTH 20 given as a parameter,synthesis only,not timed,not timed,not timed,not run,not run,not recorded,55730,not run,runs/place-3.rst
+cts-1,rtl/ with the registered owner test,clock tree and repair under the flow constraints with macro clocks on register leaves,-3012.4 test_mode path,-3012.4,9.0,not run,not run,not recorded,67595,not recorded,runs/route-1.rst
+cts-2,as cts-1,clock tree and repair with a leaf buffer for each macro and a 5 ps hold margin,-3009.7 test_mode path,-3009.7,5.0,not run,not run,not recorded,64961,55.7,runs/route-1.rst
+route-0,as cts-1,detailed route stopped at pin access of 2416 macro pins,not timed,not timed,not timed,none,stopped,not recorded,not recorded,not recorded,runs/route-1.rst
+route-1,as cts-2 with macro origins on the M4 tracks,detailed route,not timed,not timed,not timed,none,12,not recorded,not recorded,not recorded,runs/route-1.rst
+route-2,as route-1 with a gap between stacked macros,routed and extracted in func at both corners,93.6,0.0,2.3,none,0,11030.6,66695,56.0,runs/route-1.rst
+route-3,as route-2,routed and extracted in func with port buffers and limits repaired after hold,53.9,0.0,-1.8,none,0,11128.3,67994,not recorded,runs/route-3.rst
+route-4,as route-3 with test_mode held at 0 in the layout constraints,routed and extracted in func with a second hold repair after the limits,72.8,0.0,5.4,none,0,11279.4,70065,not recorded,runs/route-3.rst
+route-5,as route-4,routed and extracted in func with HB1xp67 barred from hold repair,39.7,0.0,4.1,none,0,11271.3,68336,56.8,runs/route-3.rst
+signoff-1,as route-5,whole sign-off of the routed layout (func at SS and FF),51.3,0.0,3.8,none,0,11282.8,68598,56.8,runs/signoff-1.rst

@@ -1,0 +1,160 @@
+# Clock tree of clu
+
+source flow/settings.tcl
+source flow/read_corners.tcl
+source flow/layout_checks.tcl
+
+read_db $::env(PLACE_DB)
+read_sdc $::env(LAYOUT_SDC)
+source flow/layer_rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+
+set block [ord::get_db_block]
+set report_dir $::env(CTS_REPORT_DIR)
+file mkdir $report_dir
+
+# Put a buffer on each input and output port ahead of its logic
+buffer_ports -inputs -outputs -buffer_cell $buffer_master
+
+# Take the macro clock pins off their nets and note the registers on each net
+# The tree builder would put the macros on a tree of their own, clocked well before the registers
+# that read them, and hold repair would then pad every macro output.
+set macro_clocks {}
+set net_registers [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    if {![dict exists $net_registers $net_name]} {
+      set registers {}
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$master isBlock] && ![string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK"} {
+          lappend registers $load
+        }
+      }
+      dict set net_registers $net_name $registers
+    }
+    lappend macro_clocks [list $iterm $net_name]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Build the trees of clk and pclk
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(PNR_CTS_ARGS)
+
+# Give each macro a leaf buffer beside the leaf of its nearest register
+# A macro clock pin (25 fF) loads a leaf as much as fifty flops, so each macro gets a buffer of its
+# own, driven from the same branch and sized like the register leaf, and so clocked with the registers.
+set macro_buffers [dict create]
+foreach entry $macro_clocks {
+  lassign $entry iterm net_name
+  set macro [$iterm getInst]
+  if {![dict exists $macro_buffers [$macro getName]]} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "cts: [$macro getName] has no shape on its clock pin"
+    }
+    set nearest NULL
+    set nearest_distance 0
+    foreach register [dict get $net_registers $net_name] {
+      lassign [[$register getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "NULL" || $distance < $nearest_distance} {
+        set nearest $register
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq "NULL"} {
+      error "cts: no register shares the clock of [$macro getName]"
+    }
+    set leaf_driver NULL
+    foreach other [[$nearest getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf_driver [$other getInst]
+      }
+    }
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+      error "cts: the register leaf next to [$macro getName] has no tree buffer"
+    }
+    set branch [[$leaf_driver findITerm A] getNet]
+    set index [dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_buffer_$index]
+    set macro_net [odb::dbNet_create $block macro_clock_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $macro_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers [$macro getName] $macro_net
+  }
+  $iterm connect [dict get $macro_buffers [$macro getName]]
+}
+global_connect
+puts "cts: [dict size $macro_buffers] macros clocked from leaf buffers of their own"
+
+# Give a buffer to each gated clock that the tree builder left without one
+# A small gated clock can keep its gate as the only driver, which counts as no tree.
+set bare_clocks 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffered 0
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && [string match BUF* [$master getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -buffer_name gated_clock_buffer
+    incr bare_clocks
+  }
+}
+puts "cts: $bare_clocks gated clocks given a buffer"
+
+# Time port budgets against the tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $report_dir/latency_before_repair.rpt
+
+# Repair setup and hold with SLVT cells free
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $repair_dont_use
+unset_dont_use $hold_cells
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report the trees and the timing at both corners
+estimate_parasitics -placement
+source flow/clock_report.tcl
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_paths.rpt
+puts [format "cts: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+check_macros $block
+check_supplies $block
+
+write_db $::env(CTS_DB)
+write_def $::env(CTS_DEF)
+puts "cts: written $::env(CTS_DB)"
