@@ -276,7 +276,8 @@ def check_macros(design, cells, rows, settings):
         bottom = min(box[1] for box in banks[bank])
         top = max(box[3] for box in banks[bank])
         columns.append((min(box[0] for box in banks[bank]), max(box[2] for box in banks[bank]), bottom, top))
-        if abs((bottom + top) / 2 - (y0 + y1) / 2) > 2 * row_height:
+        # Macros sit on a grid of eight rows, so a column can lie half a step off centre
+        if abs((bottom + top) / 2 - (y0 + y1) / 2) > 4 * row_height + 1e-6:
             faults.append(f"bank {bank} is not centred north-south")
     if [column[0] for column in columns] != sorted(column[0] for column in columns):
         faults.append("the banks are not in order from the west")
