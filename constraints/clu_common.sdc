@@ -61,13 +61,23 @@ set_input_delay {*}$core_clock -min 0 [get_ports halo_*_rx_*]
 set_output_delay {*}$core_clock -max 691 [get_ports halo_*_tx_*]
 set_output_delay {*}$core_clock -min 0 [get_ports halo_*_tx_*]
 
-# Scan ports take 40% of the clk period each way, the share that APB has, until the
-# tester's own timing is known.
+# Scan ports take 40% of their clock's period each way, the share that APB has, until the
+# tester's own timing is known. Chains 0 to 14 shift on clk and chain 15 on pclk.
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
 # sector_id is tied at chip level and holds still while clk runs. It takes only a tenth of
 # the period outside, so that its paths keep a bound without taking time from the arbitration.
