@@ -19,6 +19,8 @@ module reset_sync (
   end
 
   // Bypass in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // Written as an AND-OR rather than a mux so that the raw reset reaches the output only
+  // through the test_mode term. The stages are low whenever rst_in_n is low.
+  assign rst_out_n = stages[1] | (test_mode & rst_in_n);
 
 endmodule
