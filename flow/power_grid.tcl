@@ -23,8 +23,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Macro supply pins on M4 to the M5 straps
+# Macro supply pins on M4 to dense M5 straps, then to the core's M6
+# The M4 supply stripes of a macro met only one or two core M5 straps, and the register
+# files on the west edge dropped 2.2% through those vias in the first sign-off.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset $macro_m5_offset
+add_pdn_connect -grid macros -layers {M2 M5}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

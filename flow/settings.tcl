@@ -43,6 +43,8 @@ set tap_reach 30.0
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set macro_m5_pitch 1.08
+set macro_m5_offset 0.3
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
