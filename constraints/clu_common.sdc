@@ -79,9 +79,10 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
-# sector_id is tied at chip level and holds still while clk runs. It takes only a tenth of
-# the period outside, so that its paths keep a bound without taking time from the arbitration.
-set_input_delay {*}$core_clock -max [expr {0.1 * $clk_period}] [get_ports sector_id*]
+# sector_id is tied at chip level and holds still while clk runs. It takes a tenth of the
+# function period outside in both modes, so that its paths keep a bound without taking time
+# from the arbitration, and its read into the pclk ID register stays within the clk-to-pclk bound.
+set_input_delay {*}$core_clock -max 111 [get_ports sector_id*]
 set_input_delay {*}$core_clock -min 0 [get_ports sector_id*]
 
 # APB

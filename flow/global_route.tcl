@@ -34,6 +34,10 @@ repair_timing -hold -hold_margin $hold_margin
 # Hold cells can drive long wires past their slew limit, and the sizing that mends them takes hold slack.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair the limits of the last hold cells
+# Two hold buffers of that last pass drove 0.325 ns against the 0.32 ns limit after extraction.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 check_placement -verbose

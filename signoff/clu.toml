@@ -56,7 +56,7 @@ output_pct = [0, 40]
 # sector strap, tied at chip level
 [[timing.port]]
 name = "sector_id*"
-input_pct = [0, 10]
+input_ns = [0.0, 0.111]
 
 # drivers and loads
 [[timing.port]]
