@@ -7,7 +7,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help flow checks ci tool-versions signoff-function signoff-early
+.PHONY: help flow checks ci tool-versions signoff-function signoff-early signoff signoff-scripts readme-images
 
 help:
 	@echo "make platform                  macro library of the release in build/platform"
@@ -29,6 +29,8 @@ help:
 	@echo "make checks                    all checks of the layout flow"
 	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
+	@echo "make signoff                   the block to GDS and hand-off views, the project's scripts and the whole sign-off"
+	@echo "make readme-images             the small layout pictures of doc/images"
 	@echo "make ci                        the checks of continuous integration"
 	@echo "make tool-versions             versions of the tools, as tools/README.rst lists them"
 
@@ -46,6 +48,19 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function
+
+# Small pictures for the documents, with a 64-colour palette
+readme-images: image routed-image
+	convert $(PLACED_IMAGE) -resize 50% -colors 64 PNG8:doc/images/clu_placed.png
+	convert $(ROUTED_IMAGE) -colors 64 PNG8:doc/images/clu_routed.png
+
+# Project scripts on the final layout, then the whole sign-off
+signoff-scripts: handoff
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STAGE=final
+	$(MAKE) xcheck ring check-floorplan check-vt equivalence-final
+
+signoff: signoff-scripts
+	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/clu
 
 signoff-early: place
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

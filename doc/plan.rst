@@ -293,14 +293,21 @@ The layout follows the data from west to east:
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
-and M2 rails, straps on M5 to M7, and an M8 and M9 mesh over them. The chip
-feeds the block at bump sites on its M9 straps, assumed 50 um apart for
-each rail. The static drop may be at most 2% on each rail.
+Signals route on M2 to M7 (M1 holds the cells' pins and rails), and M8 and
+M9 carry only power. The grid has M1 and M2 rails, straps on M5 (5.4 um
+pitch), M6 (5.4 um) and M7 (10.8 um), and an M8 and M9 mesh of 1.6 um straps
+21.6 um apart. Each macro has a grid of its own, with M5 straps every 1.08 um
+over its M4 supply stripes, joined to the core's M6. Without it, the register
+files on the west edge dropped 2.22% of VDD (run signoff-1), because their
+supply stripes met only one or two core straps. The chip feeds the block at
+bump sites on its M9 straps, assumed 50 um apart for each rail. The static
+drop may be at most 2% on each rail.
 
-The power estimate is 25.2 mW for the macros (1.2 mW for each of the 16
-``fakeram7_128x64`` and 1.5 mW for each of the 4 ``fakeregfile_64x64``) and
-about 30 mW for the logic at 900 MHz. Both are assumptions of the plan.
+The plan's power estimate is 25.2 mW for the macros (1.2 mW for each of the
+16 ``fakeram7_128x64`` and 1.5 mW for each of the 4 ``fakeregfile_64x64``)
+and about 30 mW for the logic at 900 MHz. The sign-off adds those macro
+figures to the macros' own Liberty power, which gave 86 mW of macro power
+and 95.7 mW in all on the workload (run signoff-2).
 
 Timing budgets
 --------------
