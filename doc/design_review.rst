@@ -106,8 +106,9 @@ joins six instances.
        integration item.
      - The sign-off timing of the halo ports in ``func`` at both corners, and
        the integration notes' budget for the wrap-around link.
-     - open: no routed sign-off run yet, and the integration notes are not
-       written
+     - closed: the halo ports meet in ``func`` at SS, TT and FF in runs
+       signoff-2 and signoff-3, and the *Combahee-CLU integration notes*
+       give the wrap-around budget
    * - R8
      - A boundary seed shared with a neighbour was dropped by both sectors
        when its keeper's list was full, and seeds waiting for arbitration
