@@ -19,3 +19,4 @@ route-4,as route-3 with test_mode held at 0 in the layout constraints,routed and
 route-5,as route-4,routed and extracted in func with HB1xp67 barred from hold repair,39.7,0.0,4.1,none,0,11271.3,68336,56.8,runs/route-3.rst
 signoff-1,as route-5,whole sign-off of the routed layout (func at SS and FF),51.3,0.0,3.8,none,0,11282.8,68598,56.8,runs/signoff-1.rst
 signoff-2,commit cf72488 (reset bypass as AND-OR) with the macro grid's M5 straps,whole sign-off of the routed layout,63.5,0.0,5.7,none,0,11372.2,70670,57.0,runs/signoff-2.rst
+signoff-3,commit bdc56d8 (limits after the last hold pass and sector_id at 111 ps),whole sign-off of the routed layout,46.9,0.0,6.9,none,0,11305.8,69972,56.8,runs/signoff-3.rst
