@@ -251,7 +251,7 @@ check-vt: place
 	$(PYTHON) scripts/check_vt.py $(PLACED_DEF)
 
 check-vt-selftest:
-	$(PYTHON) scripts/check_vt.py tests/cases/vt/slvt_heavy.def; test $$? -eq 1
+	$(PYTHON) tests/check_vt_selftest.py --case tests/cases/vt/slvt_heavy.json --work $(OUT)/selftest
 
 equivalence: place
 	$(EQUIV_CHECK)
