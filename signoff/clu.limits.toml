@@ -73,3 +73,9 @@ max = 384
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 448
+
+# outline at RTL freeze: 52% starting utilization, east-west 1.6 times north-south,
+# with room for the rounding of the die to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 32900
