@@ -1,6 +1,7 @@
 # Tool commands of the flow
 
-SYNTH_THREADS ?= 8
+# Synthesis, like the layout stages, runs at one thread count so that it repeats exactly
+override SYNTH_THREADS := 8
 PNR_THREADS ?= 8
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 3600
@@ -16,6 +17,12 @@ SYNTH_VERSION = $(SYNTH_TOOL) --version
 PNR_TOOL := laypnr
 PNR_BATCH = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
 PNR_RUN = $(PNR_BATCH) -log $(2) $(1)
+
+# Layout stages: $(call STAGE_RUN,script,log), always at the same thread count
+# Placement, the tree and the router give a different layout at another count, so the count is
+# fixed here and a PNR_THREADS given for the checks leaves the stages alone.
+override STAGE_THREADS := 8
+STAGE_RUN = $(PNR_TOOL) -threads $(STAGE_THREADS) -no_splash -exit -log $(2) $(1)
 PNR_VERSION = $(PNR_TOOL) --version
 
 # Bounds of the layout tool's own tree builder, in ps: skew kept for the port budgets and
