@@ -239,20 +239,29 @@ sign-off mode of its own. The flow file covers it at the function clock.
 Floorplan
 ---------
 
-The core is a rectangle whose east-west side is 1.6 times its north-south
-side, sized for 52% utilization at the start of placement:
+The die is the block's boundary in the chip's sector column, so it is the
+die whose east-west side is 1.6 times its north-south side. The core lies
+1.08 um (four rows) inside the die on every side and is sized for 52%
+utilization at the start of placement. With the die height H, the margin
+m = 1.08 um and the cell area A\ :sub:`cells`, the die height solves
 
-    core area = (A\ :sub:`cells` + 6,715 um\ :sup:`2`) / 0.52,
-    height = sqrt(core area / 1.6), width = 1.6 x height
+    (1.6 H - 2m) (H - 2m) = (A\ :sub:`cells` + 6,715 um\ :sup:`2`) / 0.52
 
 A\ :sub:`cells` is the area of the standard cells after the flops are mapped
 to scan flops, which adds 0.0729 um\ :sup:`2` a flop. The macro area is
 16 x 16.72 x 21.6 + 4 x 8.36 x 28.0 = 6,715 um\ :sup:`2`. The flow computes
-the outline from the synthesized netlist. The plan's first estimate of
-11,500 um\ :sup:`2` of cells gave a core of about 237 by 148 um. Run place-5
-(53,386 synthesized cells, 16,883 flops) gave A\ :sub:`cells` =
-9,852.5 um\ :sup:`2` and a core of 225.83 by 141.21 um, at 51.95% at the
-start of placement.
+the outline from the synthesized netlist. It rounds the core's height up to
+whole rows of 0.27 um, and then takes the die width as the nearest whole
+number of 0.054 um sites to 1.6 H, so the die is 1.6 to 1 to within one site
+and one row. The core is then 2m narrower and lower, at a ratio just above
+1.6.
+
+With A\ :sub:`cells` = 9,887.5 um\ :sup:`2` (53,909 synthesized cells,
+16,885 scan flops), the die is 228.960 by 143.100 um, a ratio of 1.6000 and
+32,764 um\ :sup:`2`, under the goal of 32,900 um\ :sup:`2`. The core is
+226.800 by 140.940 um (ratio 1.609) at 51.94% at the start of placement.
+Up to run signoff-5 the flow made the core 1.6 to 1 and the die 1.589 to 1
+(228.204 by 143.640 um).
 
 The layout follows the data from west to east:
 

@@ -75,13 +75,19 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
+# The die, which is the block's boundary in the chip's column, is east-west aspect_ratio times
+# north-south. The core lies core_margin inside it on every side and holds the cells at
+# core_utilization: (r H - 2 m) (H - 2 m) = A gives the die height H.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set margins [expr {2 * $core_margin}]
+set quad_b [expr {$margins * ($aspect_ratio + 1)}]
+set quad_c [expr {$margins * $margins - $core_area}]
+set die_height [expr {($quad_b + sqrt($quad_b * $quad_b - 4 * $aspect_ratio * $quad_c)) / (2 * $aspect_ratio)}]
+# Round the core up to whole rows, then the die's width to the nearest site of ratio times height
+set core_height [expr {ceil(($die_height - $margins) / $row_height - 1e-6) * $row_height}]
+set die_height [expr {$core_height + $margins}]
+set core_width [expr {round(($aspect_ratio * $die_height - $margins) / $site_width) * $site_width}]
+set die_width [expr {$core_width + $margins}]
 set outline [open $report_dir/outline.rpt w]
 puts $outline [format "cell_area_um2 %.3f" $cell_area]
 puts $outline [format "scan_growth_um2 %.4f" $scan_growth]
@@ -90,9 +96,13 @@ puts $outline [format "sync_flops %d" $sync_flops]
 puts $outline [format "macro_area_um2 %.3f" $macro_area]
 puts $outline [format "core_width_um %.3f" $core_width]
 puts $outline [format "core_height_um %.3f" $core_height]
+puts $outline [format "die_width_um %.3f" $die_width]
+puts $outline [format "die_height_um %.3f" $die_height]
+puts $outline [format "die_ratio %.5f" [expr {$die_width / $die_height}]]
 puts $outline [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $outline
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

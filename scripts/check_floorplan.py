@@ -98,9 +98,11 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", header).groups()]
     rows = []
+    site_width = None
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", header, re.M):
         x, y, count, step = (int(value) for value in match.groups())
         rows.append((x / units, y / units, (x + count * step) / units))
+        site_width = step / units
     components = {}
     for entry in sections["COMPONENTS"]:
         words = entry.split()
@@ -119,7 +121,7 @@ def read_def(path):
     for entry in sections["NETS"]:
         name = unescape(entry.split()[0])
         nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+    return {"die": die, "rows": rows, "site_width": site_width, "components": components, "pins": pins, "nets": nets}
 
 
 class Design:
@@ -232,7 +234,19 @@ def check_utilization(floorplan, cells, rows):
         faults.append(f"utilization at the start is {utilization:.4f}, planned {UTILIZATION}")
     if abs(width / height - ASPECT_RATIO) > 0.02:
         faults.append(f"core is {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
-    return faults, f"start {utilization:.4f}, core {width:.2f} x {height:.2f} um"
+    # The die is the block's boundary: east-west ASPECT_RATIO times north-south, within one site
+    # across and one row up or down
+    die_x0, die_y0, die_x1, die_y1 = floorplan["die"]
+    die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
+    site_width = floorplan["site_width"]
+    if not site_width:
+        raise Failed("the floorplan has no rows to give the site width")
+    if not any(abs(die_width - ASPECT_RATIO * (die_height + step * row_height)) <= site_width + 1e-6
+               for step in (-1, 0, 1)):
+        faults.append(f"die is {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f}, "
+                      f"not {ASPECT_RATIO} within one site ({site_width} um) and one row ({row_height} um)")
+    return faults, (f"start {utilization:.4f}, core {width:.3f} x {height:.3f} um, "
+                    f"die {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.4f})")
 
 
 def check_macros(design, cells, rows, settings):

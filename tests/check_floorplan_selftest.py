@@ -53,6 +53,15 @@ def edit_placed(text, case):
     sys.exit(f"selftest: unknown edit {case['edit']}")
 
 
+def edit_floorplan(text, case):
+    if case["edit"] == "die_east":
+        match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        x1 = int(match.group(3)) + round(case["microns"] * units)
+        return text.replace(match.group(0), f"DIEAREA ( {match.group(1)} {match.group(2)} ) ( {x1} {match.group(4)} )", 1)
+    sys.exit(f"selftest: unknown edit {case['edit']}")
+
+
 def edit_chains(text, case):
     lines = text.splitlines()
     source = next(index for index, line in enumerate(lines) if line.split()[:1] == [str(case["from_chain"])])
@@ -81,6 +90,7 @@ def main():
 
     command = args.check[1:] if args.check[:1] == ["--"] else args.check
     placed = Path(command[command.index("--placed") + 1])
+    floorplan = Path(command[command.index("--floorplan") + 1])
     chains = Path(command[command.index("--chains") + 1])
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -109,6 +119,10 @@ def main():
             target = work / f"{path.stem}.def"
             target.write_text(edit_placed(placed.read_text(), case))
             edited[edited.index("--placed") + 1] = str(target)
+        elif case["file"] == "floorplan":
+            target = work / f"{path.stem}_floorplan.def"
+            target.write_text(edit_floorplan(floorplan.read_text(), case))
+            edited[edited.index("--floorplan") + 1] = str(target)
         else:
             target = work / f"{path.stem}.txt"
             target.write_text(edit_chains(chains.read_text(), case))
