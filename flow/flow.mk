@@ -105,7 +105,7 @@ floorplan: synth
 	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power_grid.tcl flow/scan_swap.tcl \
 	  flow/layout_checks.tcl --values "$(LAYOUT_LIBS)" \
 	  --outputs $(FLOORPLAN_DB) $(FLOORPLAN_DEF) -- \
-	  $(call PNR_RUN,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+	  $(call STAGE_RUN,flow/floorplan.tcl,$(LOGS)/floorplan.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/floorplan.log
 
 place: floorplan
@@ -113,13 +113,13 @@ place: floorplan
 	@$(call STAMP,place) --inputs $(FLOORPLAN_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/layer_rc.tcl \
 	  flow/place.tcl flow/scan_stitch.tcl flow/layout_checks.tcl --values "$(LAYOUT_LIBS)" \
 	  --outputs $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) -- \
-	  $(call PNR_RUN,flow/place.tcl,$(LOGS)/place.log)
+	  $(call STAGE_RUN,flow/place.tcl,$(LOGS)/place.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/place.log
 	@REPORT_DB=$(PLACE_DB) REPORT_DIR=$(OUT)/place/reports \
 	  $(call STAMP,place_report) --inputs $(PLACE_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/layer_rc.tcl \
 	  flow/report_timing.tcl flow/layout_checks.tcl --values "$(LAYOUT_LIBS)" \
 	  --outputs $(OUT)/place/reports/summary.rpt -- \
-	  $(call PNR_RUN,flow/report_timing.tcl,$(LOGS)/place_report.log)
+	  $(call STAGE_RUN,flow/report_timing.tcl,$(LOGS)/place_report.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/place_report.log
 	@$(PYTHON) scripts/timing_by_unit.py $(OUT)/place/reports/endpoints.rpt > $(OUT)/place/reports/units.rpt
 	@cat $(OUT)/place/reports/summary.rpt $(OUT)/place/reports/units.rpt
@@ -132,7 +132,7 @@ cts: place
 	@CTS_REPORT_DIR=$(OUT)/cts/reports $(call STAMP,cts) --inputs $(PLACE_DB) $(SDC_FILES) $(CORNER_COMMON) \
 	  flow/cts.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" "$(PNR_CTS_ARGS)" \
 	  --outputs $(CTS_DB) $(CTS_DEF) -- \
-	  $(call PNR_RUN,flow/cts.tcl,$(LOGS)/cts.log)
+	  $(call STAGE_RUN,flow/cts.tcl,$(LOGS)/cts.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/cts.log
 	@$(PYTHON) scripts/check_vt.py $(CTS_DEF)
 
@@ -144,7 +144,7 @@ global-route: cts
 	@GRT_REPORT_DIR=$(OUT)/route/global_reports $(call STAMP,global_route) --inputs $(CTS_DB) $(SDC_FILES) $(CORNER_COMMON) \
 	  flow/global_route.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" \
 	  --outputs $(GRT_DB) $(GRT_DEF) $(GRT_GUIDES) -- \
-	  $(call PNR_RUN,flow/global_route.tcl,$(LOGS)/global_route.log)
+	  $(call STAGE_RUN,flow/global_route.tcl,$(LOGS)/global_route.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/global_route.log
 	@$(PYTHON) scripts/check_vt.py $(GRT_DEF)
 
@@ -154,12 +154,12 @@ global-route: cts
 route: global-route
 	@ROUTE_REPORT_DIR=$(OUT)/route/reports $(call STAMP,route) --inputs $(GRT_DB) $(GRT_GUIDES) $(SDC_FILES) $(CORNER_COMMON) flow/route.tcl \
 	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(ROUTE_DB) $(ROUTE_DEF) -- \
-	  $(call PNR_RUN,flow/route.tcl,$(LOGS)/route.log)
+	  $(call STAGE_RUN,flow/route.tcl,$(LOGS)/route.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/route.log
 	@REPORT_DB=$(ROUTE_DB) REPORT_DIR=$(OUT)/route/reports \
 	  $(call STAMP,route_report) --inputs $(ROUTE_DB) $(SDC_FILES) $(CORNER_COMMON) flow/routed_timing.tcl \
 	  flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(OUT)/route/reports/summary.rpt -- \
-	  $(call PNR_RUN,flow/routed_timing.tcl,$(LOGS)/route_report.log)
+	  $(call STAGE_RUN,flow/routed_timing.tcl,$(LOGS)/route_report.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/route_report.log
 	@cat $(OUT)/route/reports/violations.rpt $(OUT)/route/reports/summary.rpt $(OUT)/route/reports/clocks.rpt
 
@@ -170,7 +170,7 @@ eco: route
 	@mkdir -p $(ECO_DIR)
 	@ECO_REPORT_DIR=$(ECO_DIR)/reports $(call STAMP,eco) --inputs $(ROUTE_DB) $(SDC_FILES) $(CORNER_COMMON) flow/eco.tcl \
 	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(ECO_DB) -- \
-	  $(call PNR_RUN,flow/eco.tcl,$(LOGS)/eco.log)
+	  $(call STAGE_RUN,flow/eco.tcl,$(LOGS)/eco.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/eco.log
 	@cat $(ECO_DIR)/reports/summary.rpt
 
@@ -181,7 +181,7 @@ final: eco
 	@mkdir -p $(FINAL_DIR)
 	@$(call STAMP,final) --inputs $(FINAL_SOURCE_DB) $(CORNER_COMMON) flow/final.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" \
 	  --outputs $(FINAL_DB) $(FINAL_DEF) $(FINAL_LEF) $(FINAL_NETLIST) -- \
-	  $(call PNR_RUN,flow/final.tcl,$(LOGS)/final.log)
+	  $(call STAGE_RUN,flow/final.tcl,$(LOGS)/final.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/final.log
 	@$(call STAMP,gds) --inputs $(FINAL_DEF) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS) $(CELL_GDS) \
 	  --values "$(GDS_ALLOW_EMPTY)" --outputs $(FINAL_GDS) -- \
@@ -199,7 +199,7 @@ view-%: final
 	  VIEW_SPEF=$(FINAL_DIR)/$(TOP)_$*.spef VIEW_LIB=$(FINAL_DIR)/$(TOP)_$*.lib \
 	  $(call STAMP,view_$*) --inputs $(FINAL_DB) $(SDC_FILES) $(CORNER_COMMON) flow/views.tcl flow/view_sdc.py \
 	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(FINAL_DIR)/$(TOP)_$*.spef $(FINAL_DIR)/$(TOP)_$*.lib -- \
-	  $(call PNR_RUN,flow/views.tcl,$(LOGS)/view_$*.log)
+	  $(call STAGE_RUN,flow/views.tcl,$(LOGS)/view_$*.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/view_$*.log
 
 # Constraints of each mode as the timer reads them on the final layout
@@ -208,7 +208,7 @@ sdc-%: view-slow
 	  MODE_SDC_OUT=$(FINAL_DIR)/$(TOP)_$*.sdc \
 	  $(call STAMP,sdc_$*) --inputs $(FINAL_DB) $(FINAL_DIR)/$(TOP)_slow.spef $(SDC_FILES) $(CORNER_COMMON) flow/mode_sdc.tcl \
 	  --values "$(LAYOUT_LIBS)" --outputs $(FINAL_DIR)/$(TOP)_$*.sdc -- \
-	  $(call PNR_RUN,flow/mode_sdc.tcl,$(LOGS)/sdc_$*.log)
+	  $(call STAGE_RUN,flow/mode_sdc.tcl,$(LOGS)/sdc_$*.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/sdc_$*.log
 
 # The GDS merge on a cell without layout, which must stop it
@@ -275,3 +275,25 @@ image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(PLACED_IMAGE) \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 	@echo "image: $(PLACED_IMAGE)"
+
+# Worst paths, port groups, clocks and hold cells of each mode at each corner on the final layout,
+# each in a session with that corner alone
+.PHONY: closure-report
+
+CLOSURE_DIR := $(OUT)/closure
+
+closure-report: view-slow view-fast
+	@mkdir -p $(CLOSURE_DIR)
+	@for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	  echo "closure: $$mode at $$corner"; \
+	  REPORT_MODE=$$mode VIEW_CORNER=$$corner REPORT_SPEF=$(FINAL_DIR)/$(TOP)_$$corner.spef REPORT_DIR=$(CLOSURE_DIR) \
+	    $(call PNR_RUN,flow/closure_report.tcl,$(LOGS)/closure_$${mode}_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -5 $(LOGS)/closure_$${mode}_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/closure_$${mode}_$$corner.log || exit 1; \
+	  grep '^closure_report:' $(LOGS)/closure_$${mode}_$$corner.log; \
+	done; done
+	@for report in setup_func_slow setup_func_fast hold_func_fast hold_func_slow setup_shift_slow hold_shift_fast; do \
+	  $(PYTHON) scripts/path_split.py --count 5 --internal $(CLOSURE_DIR)/$$report.rpt || exit 1; \
+	  $(PYTHON) scripts/path_split.py --count 5 $(CLOSURE_DIR)/$$report.rpt || exit 1; done
+	@$(PYTHON) scripts/path_split.py --summary $(CLOSURE_DIR)/scan_hold_shift_fast.rpt
+	@cat $(CLOSURE_DIR)/ports_*.rpt $(CLOSURE_DIR)/clocks_*.rpt $(CLOSURE_DIR)/hold_cells.rpt
