@@ -115,8 +115,14 @@ joins six instances.
      - Arbitration comes before listing. A shared seed that its keeper
        cannot list is lost and counted in the keeper's ``SEED_OVERFLOWS``.
      - ``test=limits``: seed-list overflow with a shared boundary seed at the
-       end of the list, the keeper's ``SEED_OVERFLOWS`` checked.
-     - partly: the overflow counter of the other sector is not read
+       end of the list, the keeper's ``SEED_OVERFLOWS`` checked. The ring
+       testbench (``make ring``): sectors 1 and 0 with full lists that end in
+       the seed they share with sectors 2 and 5, which hold exactly
+       ``SEED_DEPTH`` seeds of their own, and ``SEED_OVERFLOWS`` of all four
+       read after that event against the model. ``make counters-selftest``
+       shows the read of sector 2 failing on an RTL copy that counts a seed
+       dropped in arbitration as an overflow.
+     - closed
    * - R9
      - A stream missing from one event made its sector release 47 cycles
        late and out of step with its neighbours. ``rst_n`` released between
@@ -222,3 +228,36 @@ joins six instances.
        transfer-selftest`` shows the check firing at a ``pclk`` period of
        three ``clk`` periods.
      - closed
+
+Counter checks
+--------------
+
+The counters at a clear and at their largest value were not part of either
+review. Their behaviour is given in the interface description (*Counters* and
+*Requests that meet*) and is checked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Covered by
+     - Status
+   * - An increment counted in the clear cycle is lost, one counted in the
+       next cycle is kept
+     - ``test=config``: four clears timed to the cycle, in which every counter
+       counts in the clear cycle and others count one or two cycles before or
+       after it, with all ten counters read after each. ``make
+       counters-selftest`` shows the run failing on an RTL copy whose clear
+       keeps the increment of the clear cycle.
+     - closed
+   * - A counter stops at 0xFFFFFFFF, also when one increment passes it, and
+       a clear sets it to 0
+     - ``make saturation``: the bench in a wrapper that deposits each counter
+       0 to 4 below 0xFFFFFFFF through the hierarchy, then traffic past the
+       largest value of every counter, all ten read as 0xFFFFFFFF, a clear,
+       all ten read as 0, and counting from 0 again. ``make
+       counters-selftest`` shows the run failing on an RTL copy whose
+       counters wrap.
+     - closed on the RTL. The deposit has no counterpart in a netlist, so the
+       gate-level runs of the sign-off do not check saturation

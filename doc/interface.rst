@@ -491,7 +491,7 @@ changes nothing and reads 0.
 
 Bits not listed read 0 and are ignored on write. An access to any other
 address, a write to a read-only register and a read of ``CONTROL`` are
-refused. Counters are 32 bits and stop at their largest value.
+refused. The counters are described under *Counters*.
 
 Configuration
 -------------
@@ -508,8 +508,69 @@ configuration that has reached the core (``STATUS`` bit 0 read as 0) applies
 to every event taken after that. An event taken while a transfer is pending
 uses either the old or the new set, never a mix.
 
-A counter clear reaches the core with the transfer and clears every counter
-in one cycle. An increment in the same cycle is lost.
+A counter clear reaches the core with the transfer. Its timing is given under
+*Counters*.
+
+Counters
+--------
+
+Each counter adds what it counts in one cycle, its counting cycle, so the new
+value is held from the next cycle. One increment can be larger than 1:
+``CELL_ERRORS`` counts up to four cells in a cycle, and ``SEED_OVERFLOWS``
+counts every kept seed of a row that finds no place in the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counting cycle
+   * - ``EVENTS``
+     - *t* + 2, where *t* is the cycle of the start of event that completes
+       the window
+   * - ``DISCARDS``
+     - *f* + 2, where *f* is the cycle in which the window fails (the
+       opening cycle + 48 for a missing stream)
+   * - ``TRUNCATIONS_0`` to ``_3``
+     - T - 378 + *k* for the cell in frame cycle *k*
+   * - ``CELL_ERRORS``
+     - T - 379 + *k* for the cells in frame cycle *k*
+   * - ``SEED_OVERFLOWS``
+     - T + 14 + *r* for the seeds of row *r*
+   * - ``HALO_N_ERRORS``, ``HALO_S_ERRORS``
+     - T + 10 + *s* for the received word of step *s*
+
+Frame cycle *k* (0 to 383) of stream N is *k* cycles after its ``rxN_soe``
+cycle. The cells of frame cycle *k* of all four streams are counted in the
+same cycle, however the streams are skewed.
+
+Counters are 32 bits wide and stop at 0xFFFFFFFF. An increment that would
+pass that value leaves the counter at 0xFFFFFFFF, whatever its size, and so
+does every later increment until the counters are cleared.
+
+Writing 1 to ``CONTROL`` bit 0 clears every counter in one cycle, the clear
+cycle. When ``STATUS`` bit 0 has been read as 0 since the last reset and the
+last write to a configuration register or to ``CONTROL``, the write raises the
+transfer at the first ``pclk`` rising edge after the one at which the write
+completes, and the clear cycle is the third ``clk`` cycle that begins after
+that edge. A ``clk`` edge that coincides with the ``pclk`` edge may count as
+before it or after it. A write made while a transfer is pending or under way
+clears the counters with the next transfer.
+
+Requests that meet
+------------------
+
+Counting and clearing meet when an increment's counting cycle is the clear
+cycle. The increment is lost, whatever its size, and the counter holds 0 after
+the clear cycle. Increments counted before the clear cycle are cleared with the
+rest, and the first increment that the counter keeps is the one counted in the
+cycle after the clear cycle, so a single increment there makes the counter
+read 1. A counter that has stopped at 0xFFFFFFFF is cleared to 0 like any
+other.
+
+A counter read and an increment or a clear can meet in any cycle while the
+read waits for its snapshot. The order is free: the read returns the value
+that the counter holds in one of the cycles of its wait. You therefore read a
+counter for a definite value only while it does not move.
 
 Resets
 ------

@@ -43,6 +43,14 @@ COUNTER_NAMES = (
 )
 COUNTER_MAX = 0xFFFFFFFF
 
+# Counting cycles: after the start of event that completes or fails a window, after T for the halo
+# words of step s and the overflowing seeds of row r, and after T - 383 + k for a cell of frame cycle k
+WINDOW_COUNT_DELAY = 2
+CELL_ERROR_COUNT_DELAY = 4
+TRUNCATION_COUNT_DELAY = 5
+HALO_ERROR_COUNT_DELAY = 10
+SEED_OVERFLOW_COUNT_DELAY = 14
+
 
 def north_of(sector):
     return (sector + 1) % SECTORS
@@ -157,8 +165,10 @@ class SectorInput:
     config_blind: list = field(default_factory=list)
     # (fall, ready): core reset from fall, streams seen again from ready
     resets: list = field(default_factory=list)
-    # cycles at which a counter clear reaches the core
+    # clear cycles of the counters
     clears: list = field(default_factory=list)
+    # (cycle, name, value): a counter set to the value in the cycle, as the saturation testbench does
+    presets: list = field(default_factory=list)
     # (side, cycle) -> HaloWord, replacing what the neighbour sends
     halo_overrides: dict = field(default_factory=dict)
 
@@ -287,6 +297,17 @@ def frame_events(words, resets):
 
 # Binning
 
+def release_cycle(event, word):
+    """Cycle in which the realignment buffers release the word, the same for every stream."""
+    return event.T - (FRAME_CYCLES - 1) + word.cycle - event.soe[word.stream]
+
+
+def count(counters, event, source, cycle, name, amount=1):
+    """Adds an increment of an event unless a core reset cuts it off before its counting cycle."""
+    if amount and event.alive(cycle):
+        counters.append((cycle, name, amount, source))
+
+
 def bin_cells(event, words, counters):
     """Sort the frame cells of a taken event into its 256 bins."""
     bins = {(row, column): Bin() for row in range(ROWS) for column in range(COLUMNS)}
@@ -296,8 +317,9 @@ def bin_cells(event, words, counters):
         if not event.alive(word.cycle):
             continue
         cell = Cell.from_word(word.data)
+        released = release_cycle(event, word)
         if (cell.phi >> 4) & 3 != word.stream:
-            counters.append((word.cycle, "CELL_ERRORS"))
+            count(counters, event, word.cycle, released + CELL_ERROR_COUNT_DELAY, "CELL_ERRORS")
             continue
         if cell.energy < event.config.cell_threshold:
             continue
@@ -307,7 +329,7 @@ def bin_cells(event, words, counters):
             target.cells.append(cell)
         else:
             target.truncated = True
-            counters.append((word.cycle, f"TRUNCATIONS_{word.stream}"))
+            count(counters, event, word.cycle, released + TRUNCATION_COUNT_DELAY, f"TRUNCATIONS_{word.stream}")
     return bins
 
 
@@ -441,6 +463,7 @@ class Ring:
             self.inputs.setdefault(sector, SectorInput(sector))
         self.events = {sector: [] for sector in range(SECTORS)}
         self.discards = {sector: [] for sector in range(SECTORS)}
+        # (counting cycle, counter, amount, cycle of the input that caused it)
         self.increments = {sector: [] for sector in range(SECTORS)}
         self.tx = {(sector, side): {} for sector in range(SECTORS) for side in (NORTH, SOUTH)}
 
@@ -483,13 +506,15 @@ class Ring:
                           lost_from=later[0] if later else None,
                           first_activity=min(soe))
             number += 1
-            self.increments[sector].append((take_cycle, "EVENTS"))
+            count(self.increments[sector], event, take_cycle, take_cycle + WINDOW_COUNT_DELAY, "EVENTS")
             words = ordered[bisect_left(cycles, min(soe)):bisect_left(cycles, max(soe) + FRAME_CYCLES)]
             event.bins = bin_cells(event, words, self.increments[sector])
             self.events[sector].append(event)
         for open_cycle, cycle, reason in discards:
             self.discards[sector].append(Discard(sector, open_cycle, cycle, reason))
-            self.increments[sector].append((cycle, "DISCARDS"))
+            counted = cycle + WINDOW_COUNT_DELAY
+            if not any(cycle < fall <= counted for fall in falls):
+                self.increments[sector].append((counted, "DISCARDS", 1, cycle))
 
     def _send_energies(self, event):
         for side in (NORTH, SOUTH):
@@ -534,18 +559,17 @@ class Ring:
                 word = self.received(event.sector, side, cycle)
                 good = word.good(step)
                 if not good and event.alive(cycle):
-                    increments.append((cycle, name))
+                    count(increments, event, cycle, event.T + HALO_ERROR_COUNT_DELAY + step, name)
                     event.rx[side]["errors"] += 1
                 if step >= 3:
                     event.rx[side]["seed"][step - 3] = (word.seed if good else 0, word.sector)
 
-        # Arbitrate and list
+        # Arbitrate and list, counting the overflow row by row
         event.kept = [seed for seed in event.seeds if keeps_boundary_seed(event, *seed)]
         event.listed = event.kept[:SEED_DEPTH]
-        overflow = len(event.kept) - len(event.listed)
-        decision = event.T + HALO_START + HALO_STEPS
-        if overflow and event.alive(decision):
-            increments.extend([(decision, "SEED_OVERFLOWS")] * overflow)
+        for row in range(ROWS):
+            overflow = sum(1 for place, seed in enumerate(event.kept) if seed[0] == row and place >= SEED_DEPTH)
+            count(increments, event, event.T, event.T + SEED_OVERFLOW_COUNT_DELAY + row, "SEED_OVERFLOWS", overflow)
         event.clusters = build_clusters(event)
 
     # Results seen at the ports
@@ -559,13 +583,24 @@ class Ring:
         return sorted(out, key=lambda item: item[0])
 
     def counter(self, sector, name, cycle):
-        """Counter value seen by a read whose snapshot is taken at the cycle."""
+        """Counter value seen by a read whose snapshot is taken at the cycle.
+
+        A core reset in cycle f keeps only increments of later events counted after f. A clear
+        in cycle c loses every increment counted up to c, and a preset in cycle p sets the
+        value that the increments counted from p on add to. The sum stops at COUNTER_MAX.
+        """
         source = self.inputs[sector]
-        restart = [fall for fall, _ in source.resets if fall <= cycle]
-        restart += [clear for clear in source.clears if clear <= cycle]
-        since = max(restart) if restart else -1
-        value = sum(1 for at, counted in self.increments[sector]
-                    if counted == name and since < at < cycle)
+        fall = max([fall for fall, _ in source.resets if fall <= cycle], default=-1)
+        start = (fall + 1, 0)
+        for clear in source.clears:
+            if fall < clear < cycle:
+                start = max(start, (clear + 1, 0))
+        for at, counted, value in source.presets:
+            if counted == name and fall < at < cycle:
+                start = max(start, (at, value))
+        first, value = start
+        value += sum(amount for at, counted, amount, origin in self.increments[sector]
+                     if counted == name and first <= at < cycle and origin > fall)
         return min(value, COUNTER_MAX)
 
     def activity(self, sector):
@@ -577,5 +612,5 @@ class Ring:
                 last = min(last, event.lost_from)
             spans.append((event.first_activity, last))
         for discard in self.discards[sector]:
-            spans.append((discard.open_cycle, discard.cycle))
+            spans.append((discard.open_cycle, discard.cycle + WINDOW_COUNT_DELAY))
         return spans

@@ -25,6 +25,7 @@ EXPECT_HALO = 5
 APB = 6
 RESET = 7
 MARK = 8
+DEPOSIT = 9
 
 RST_N = 0
 PRESETN = 1
@@ -63,6 +64,19 @@ TEST_MODE_FIRST_START = 2
 # The testbenches run pclk at 10.03 ns rather than 10 ns, which still ends the wait within that cycle.
 LATEST_WAIT = 49
 
+# Clock edges of the testbenches in picoseconds, which a clear timed to the cycle depends on: the first
+# rising edge of clk and of pclk, and their periods at a clk period of 1.111 ns
+CLK_FIRST_RISE_PS = 556
+CLK_PERIOD_PS = 1111
+PCLK_FIRST_RISE_PS = 8315
+PCLK_PERIOD_PS = 10030
+
+# Least distance between the pclk edge that raises a timed clear and the nearest clk edge
+EDGE_MARGIN_PS = 100
+
+# Cycles after an APB access's deadline by which the testbench has released the bus
+ACCESS_RELEASE = 12
+
 
 def id_value(sector):
     return model.SEED_DEPTH | model.LATENCY_MIN << 8 | sector << 24
@@ -83,6 +97,7 @@ class ApbOp:
     slverr: int = 0
     deadline: int = ACCESS_DEADLINE
     counter: str = None
+    exact: bool = False
 
     def pack(self):
         payload = (int(self.write) << 127
@@ -93,7 +108,8 @@ class ApbOp:
                    | (self.wdata & 0xFFFFFFFF) << 80
                    | (self.expect & 0xFFFFFFFF) << 48
                    | (self.mask & 0xFFFFFFFF) << 16
-                   | self.slverr << 15)
+                   | self.slverr << 15
+                   | int(self.exact) << 14)
         return entry(APB, self.cycle, payload, unit=self.unit, aux=self.deadline)
 
 
@@ -142,6 +158,23 @@ def register_read(registers, address, sector):
 
 def config_of(registers):
     return Config(registers["cell"], registers["seed"], registers["latency"])
+
+
+def clear_cycle(cycle):
+    """Clear cycle of a write to CONTROL that the testbench starts in the cycle, with no transfer under way.
+
+    Returns the cycle and the distance in picoseconds from the pclk edge that raises the transfer to
+    the nearest clk edge. The access starts 1 ps after clk edge `cycle`, its setup begins at the next
+    pclk rise, it completes two rises later, and the rise after that raises the transfer. The clear
+    cycle is the third clk cycle that begins after that edge.
+    """
+    start = CLK_FIRST_RISE_PS + CLK_PERIOD_PS * cycle + 1
+    setup = max(0, (start - PCLK_FIRST_RISE_PS) // PCLK_PERIOD_PS + 1)
+    request = PCLK_FIRST_RISE_PS + PCLK_PERIOD_PS * (setup + 3)
+    edge = (request - CLK_FIRST_RISE_PS) // CLK_PERIOD_PS + 1
+    after = CLK_FIRST_RISE_PS + CLK_PERIOD_PS * edge - request
+    before = request - (CLK_FIRST_RISE_PS + CLK_PERIOD_PS * (edge - 1))
+    return edge + 2, min(after, before)
 
 
 # Cell patterns
@@ -300,6 +333,7 @@ class Scenario:
         self.resets = {sector: [] for sector in range(SECTORS)}
         self.apb_resets = {sector: [] for sector in range(SECTORS)}
         self.clears = {sector: [] for sector in range(SECTORS)}
+        self.presets = {sector: [] for sector in range(SECTORS)}
         self.overrides = {sector: {} for sector in range(SECTORS)}
         self.unsure = {sector: [] for sector in range(SECTORS)}
         self.registers = {unit: dict(DEFAULT_REGISTERS) for unit in self.units}
@@ -411,11 +445,42 @@ class Scenario:
             self.configs[sector].append((deadline, config_of(registers)))
 
     def clear_counters(self, cycle, deadline):
+        """A clear with no counter moving from the write to the deadline."""
         unit = self.dut
         self._add(ApbOp(cycle, self.unit_index(unit), True, CONTROL, 1, first=True))
         self.poll(cycle + WRITE_SPACING, unit, mask=0x1, value=0, deadline=deadline)
-        self.clears[unit].append(cycle)
+        self.clears[unit].append(clear_cycle(cycle)[0])
         self.quiet_spans.append((unit, cycle, deadline))
+
+    def timed_clear(self, earliest):
+        """A clear whose clear cycle is known exactly, at or after `earliest`. Returns the clear cycle.
+
+        The write must start in its own cycle, so it waits until every earlier access is past its
+        deadline, and every earlier transfer has been seen to end by a STATUS poll. Its request edge
+        keeps EDGE_MARGIN_PS from the clk edges, so that the cycle does not hang on a race.
+        """
+        unit = self.dut
+        assert not self.ring
+        transfers = [op.cycle for op in self.ops if op.write and not op.slverr
+                     and (op.address & 0xFFC in (CELL_THRESHOLD, SEED_THRESHOLD, LATENCY)
+                          or op.address & 0xFFC == CONTROL and op.wdata & 1)]
+        polls = [op.cycle for op in self.ops if op.poll and op.mask & 1]
+        assert not transfers or polls and max(polls) > max(transfers), \
+            f"{self.name}: timed clear before the last transfer was seen to end"
+        cycle = max([op.cycle + op.deadline + ACCESS_RELEASE for op in self.ops] + [earliest - 60])
+        while True:
+            clear, margin = clear_cycle(cycle)
+            if clear >= earliest and margin >= EDGE_MARGIN_PS:
+                break
+            cycle += 1
+        self._add(ApbOp(cycle, self.unit_index(unit), True, CONTROL, 1, first=True, exact=True))
+        self.poll(cycle + WRITE_SPACING, unit, mask=0x1, value=0, deadline=cycle + COUNTER_DEADLINE)
+        self.clears[unit].append(clear)
+        return clear
+
+    def deposit(self, cycle, name, value):
+        """Sets a counter in the cycle, which only the saturation testbench can do."""
+        self.presets[self.dut].append((cycle, name, value))
 
     def read_counters(self, cycle, unit=None):
         units = self.units if unit is None else [unit]
@@ -504,7 +569,8 @@ class Scenario:
             inputs.append(model.SectorInput(
                 sector=sector, words=self.words[sector], configs=self.configs[sector],
                 config_blind=self.blind[sector], resets=self.resets[sector],
-                clears=self.clears[sector], halo_overrides=self.overrides[sector]))
+                clears=self.clears[sector], presets=self.presets[sector],
+                halo_overrides=self.overrides[sector]))
         self.model = model.Ring(inputs).run()
         self._check_inputs()
         return self.model
@@ -561,6 +627,10 @@ class Scenario:
             for word in self.words[unit]:
                 payload = word.stream << 78 | word.valid << 77 | word.soe << 76 | word.bx << 64 | word.data
                 rows.append(entry(STREAM, word.cycle, payload, unit=index))
+
+            # Counter deposits
+            for cycle, name, value in self.presets[unit]:
+                rows.append(entry(DEPOSIT, cycle, model.COUNTER_NAMES.index(name) << 32 | value, unit=index))
 
             # Event marks and records
             numbers = {}
@@ -1136,8 +1206,115 @@ def scenario_config(seed=61):
     scenario.event(base, busy(20))
     ring = scenario.run()
     end = max(event.last_activity() for event in ring.events[dut]) + 10
-    scenario.read_counters(end)
+    after = scenario.read_counters(end)
+
+    clear_collisions(scenario, after + COUNTER_DEADLINE)
     return scenario
+
+
+def isolated_seeds(rows):
+    """Seed bins of 1000 at {row: [columns]}, no two of them neighbours."""
+    bins = {(row, column): [1000] for row, columns in rows.items() for column in columns}
+    for first in bins:
+        for second in bins:
+            assert first == second or max(abs(first[0] - second[0]), abs(first[1] - second[1])) > 1
+    return bins
+
+
+def counted(ring, unit, name):
+    """{counting cycle: amount} of one counter in the model."""
+    found = {}
+    for at, counter, amount, _ in ring.increments[unit]:
+        if counter == name:
+            found[at] = found.get(at, 0) + amount
+    return found
+
+
+def clear_collisions(scenario, start):
+    """Counter clears timed so that every counter counts in a clear cycle, with increments around it.
+
+    Each trial is one clear, one event or two failed windows, and a read of every counter once the
+    event is over. With the clear cycle c, the expected counts are those of the cycles after c.
+    """
+    dut = scenario.dut
+    rng = scenario.rng
+    frame = model.FRAME_CYCLES
+    neighbours = {NORTH: model.north_of(dut), SOUTH: model.south_of(dut)}
+    plans = []
+
+    def cell(row, column, energy=300):
+        return Cell(energy, row * 16 + rng.randrange(16), column * 16 + rng.randrange(16), rng.randrange(64))
+
+    def finish(last):
+        scenario.run()
+        return scenario.read_counters(last + 10) + COUNTER_DEADLINE
+
+    # Seed list and halo: overflowing seeds of rows 6, 7 and 8 counted in c - 1, c and c + 1,
+    # north errors in c - 1 and c, south errors in c and c + 1
+    clear = scenario.timed_clear(start + frame - 1 + model.SEED_OVERFLOW_COUNT_DELAY + 7)
+    T = clear - model.SEED_OVERFLOW_COUNT_DELAY - 7
+    base = T - (frame - 1)
+    bins = isolated_seeds({0: range(1, 14, 2), 2: range(1, 14, 2), 4: (1, 3), 6: (5,), 7: (8, 10, 12), 8: (1, 3)})
+    scenario.event(base, {dut: make_cells(rng, bins)})
+    for side, steps in ((NORTH, (10, 11)), (SOUTH, (11, 12))):
+        for step in steps:
+            scenario.overrides[dut][(side, T + model.HALO_START + step)] = HaloWord(0, step, 0, 0, neighbours[side])
+    plans.append((clear, {"SEED_OVERFLOWS": {-1: 1, 0: 3, 1: 2}, "HALO_N_ERRORS": {-1: 1, 0: 1},
+                          "HALO_S_ERRORS": {0: 1, 1: 1}}))
+    start = finish(T + model.LATENCY_MAX)
+
+    # Binning: truncations of every stream and three wrong-stream cells in c, with a truncation in
+    # c - 1 and c + 1, and a wrong-stream cell in c - 2 and c + 1
+    frame_cycle = 100
+    lead = model.TRUNCATION_COUNT_DELAY + frame_cycle
+    clear = scenario.timed_clear(start + lead)
+    base = clear - lead
+    full = {stream: (5, 4 + stream) for stream in range(model.STREAMS)}
+    placements = {stream: [(10 * (slot + 1), cell(*full[stream])) for slot in range(4)]
+                  for stream in range(model.STREAMS)}
+
+    def truncate(stream, offset):
+        placements[stream].append((frame_cycle + offset, cell(*full[stream])))
+
+    def wrong(stream, offset):
+        placements[stream].append((frame_cycle + offset, cell(9, (stream + 1) % 4 + 8)))
+
+    for stream in range(model.STREAMS):
+        truncate(stream, 0)
+    truncate(0, -1)
+    wrong(1, -1)
+    for stream in (0, 1, 2):
+        wrong(stream, 1)
+    truncate(3, 1)
+    wrong(1, 2)
+    truncate(2, 2)
+    scenario.event(base, {}, placements={dut: placements})
+    plans.append((clear, {"TRUNCATIONS_0": {-1: 1, 0: 1}, "TRUNCATIONS_1": {0: 1}, "TRUNCATIONS_2": {0: 1, 2: 1},
+                          "TRUNCATIONS_3": {0: 1, 1: 1}, "CELL_ERRORS": {-2: 1, 0: 3, 1: 1}}))
+    start = finish(base + frame - 1 + model.LATENCY_MAX)
+
+    # Event window: an event taken in c, and a wrong-stream cell in its first frame cycle
+    clear = scenario.timed_clear(start + model.WINDOW_COUNT_DELAY)
+    base = clear - model.WINDOW_COUNT_DELAY
+    scenario.event(base, {}, placements={dut: {0: [(0, cell(9, 9))]}})
+    plans.append((clear, {"EVENTS": {0: 1}, "CELL_ERRORS": {2: 1}}))
+    start = finish(base + frame - 1 + model.LATENCY_MAX)
+
+    # Two windows failing on a tag, counted in c and c + 2
+    clear = scenario.timed_clear(start + model.WINDOW_COUNT_DELAY + 3)
+    opening = clear - model.WINDOW_COUNT_DELAY - 3
+    for stream, offset in enumerate((0, 3, 4, 5)):
+        scenario.bare_start(dut, stream, opening + offset, scenario.next_tag())
+    plans.append((clear, {"DISCARDS": {0: 1, 2: 1}}))
+    finish(opening + 5 + model.WINDOW_COUNT_DELAY)
+
+    # Check the plan against the model's counting cycles
+    ring = scenario.run()
+    for clear, expected in plans:
+        for name in model.COUNTER_NAMES:
+            near = {at - clear: amount for at, amount in counted(ring, dut, name).items() if abs(at - clear) <= 30}
+            assert near == expected.get(name, {}), f"config: {name} counts {near} around the clear in {clear}"
+    scenario.notes.append("counter clears timed against increments of every counter in the clear cycle")
 
 
 def scenario_core_reset(seed=71):
@@ -1561,6 +1738,69 @@ def programmed_set_after_resets(scenario, cycle):
     return end + 25
 
 
+# Saturation testbench
+
+def scenario_saturation(seed=121):
+    """Every counter set near its largest value, then real increments that stop it there, then a clear."""
+    scenario = Scenario("saturation", dut=2, seed=seed)
+    scenario.notes.append("counters deposited near 0xFFFFFFFF, increments past it, a clear, counting from 0 again")
+    rng = scenario.rng
+    dut = scenario.dut
+    frame = model.FRAME_CYCLES
+    scenario.boot()
+    top = model.COUNTER_MAX
+    below = {"EVENTS": 1, "DISCARDS": 1, "TRUNCATIONS_0": 0, "TRUNCATIONS_1": 1, "TRUNCATIONS_2": 2,
+             "TRUNCATIONS_3": 1, "SEED_OVERFLOWS": 4, "HALO_N_ERRORS": 1, "HALO_S_ERRORS": 1, "CELL_ERRORS": 2}
+
+    def cell(row, column, energy=300):
+        return Cell(energy, row * 16 + rng.randrange(16), column * 16 + rng.randrange(16), rng.randrange(64))
+
+    def traffic(base):
+        """Two failed windows, then an event that counts on every other counter, then one more event."""
+        for stream, offset in enumerate((0, 3, 4, 5)):
+            scenario.bare_start(dut, stream, base + offset, scenario.next_tag())
+        base += frame + 20
+
+        # Seven cells in a bin of each stream, four wrong-stream cells in one frame cycle, 24 seeds
+        placements = {stream: [(20 * slot + 2, cell(12, 4 + stream)) for slot in range(7)]
+                      for stream in range(model.STREAMS)}
+        for stream in range(model.STREAMS):
+            placements[stream] += [(200, cell(14, (stream + 1) % 4 + 8)), (201 + stream, cell(14, (stream + 2) % 4))]
+        seeds = isolated_seeds({0: range(1, 14, 2), 2: range(1, 14, 2), 4: range(1, 14, 2), 6: (1, 3, 5)})
+        for spot, energies in seeds.items():
+            placements[spot[1] & 3].append((220 + 5 * len(placements[spot[1] & 3]), cell(*spot, energies[0])))
+        scenario.event(base, {}, placements={dut: placements})
+        T = base + frame - 1
+        for side, neighbour in ((NORTH, model.north_of(dut)), (SOUTH, model.south_of(dut))):
+            for step in (2, 9, 16):
+                scenario.overrides[dut][(side, T + model.HALO_START + step)] = HaloWord(0, step, 0, 0, neighbour)
+        base += frame
+        scenario.event(base, {dut: make_cells(rng, {(3, 3): [900]})})
+        return base + frame - 1 + model.LATENCY_MAX + 10
+
+    # Deposit each counter below its largest value, and read the deposits back
+    deposit = BOOT_READY + 10
+    for name in model.COUNTER_NAMES:
+        scenario.deposit(deposit, name, top - below[name])
+    after = scenario.read_counters(deposit + 10)
+
+    # Increments past the largest value, a clear, and counting from 0
+    saturated = traffic(after + COUNTER_DEADLINE)
+    after = scenario.read_counters(saturated)
+    scenario.clear_counters(after + 50, after + 500)
+    after = scenario.read_counters(after + 510)
+    end = traffic(after + COUNTER_DEADLINE)
+    scenario.read_counters(end)
+
+    # Check that every counter passes its largest value
+    ring = scenario.run()
+    for name in model.COUNTER_NAMES:
+        total = sum(amount for at, amount in counted(ring, dut, name).items() if at < saturated)
+        assert total > below[name], f"saturation: {total} increments of {name} do not pass its largest value"
+        assert ring.counter(dut, name, saturated) == top and ring.counter(dut, name, 10 ** 7) == total
+    return scenario
+
+
 # Ring bench
 
 def scenario_ring(seed=101):
@@ -1601,6 +1841,31 @@ def scenario_ring(seed=101):
     end = max(event.last_activity() for sector in range(SECTORS) for event in ring.events[sector]) + 10
     for sector in range(SECTORS):
         end = scenario.read_counters(end, sector)
+
+    # Full lists with a shared seed at their end: sector 1 keeps the tie with sector 2 at (15, 15),
+    # sector 0 the tie with sector 5 at its (15, 0). Sectors 2 and 5 drop the seed in arbitration
+    # with exactly SEED_DEPTH seeds of their own, so a dropped seed that held a place would overflow
+    base = end + COUNTER_DEADLINE
+    rows = {0: range(1, 14, 2), 2: range(1, 14, 2)}
+    seeds = {
+        0: merge(isolated_seeds({**rows, 4: (1, 3, 5, 7, 9)}), {(15, 0): [5000]}),
+        1: merge(isolated_seeds({**rows, 4: range(1, 14, 2)}), {(15, 15): [5000]}),
+        2: merge(isolated_seeds({**rows, 4: (1, 3)}), {(15, 0): [5000]}),
+        5: merge(isolated_seeds({**rows, 4: (1, 3)}), {(15, 15): [5000]}),
+    }
+    scenario.event(base, {sector: make_cells(rng, bins) for sector, bins in seeds.items()}, sector_offsets=skews)
+    ring = scenario.run()
+    for keeper, other, shared in ((1, 2, (15, 15)), (0, 5, (15, 0))):
+        kept = ring.events[keeper][-1].kept
+        dropping = ring.events[other][-1]
+        assert kept[-1] == shared and len(kept) > model.SEED_DEPTH
+        assert len(dropping.kept) == model.SEED_DEPTH and len(dropping.seeds) > model.SEED_DEPTH
+    end = max(event.last_activity() for sector in range(SECTORS) for event in ring.events[sector]) + 10
+    for sector in (1, 2, 0, 5):
+        scenario.read(end, sector, COUNTER_ADDRESS["SEED_OVERFLOWS"])
+        end += COUNTER_SPACING
+    scenario.notes.append("full seed lists with the shared seed at the keeper's end, "
+                          "SEED_OVERFLOWS of the keeper and of the other sector")
     return scenario
 
 
@@ -1618,6 +1883,7 @@ SCENARIOS = {
     "back_to_back": scenario_back_to_back,
     "test_mode": scenario_test_mode,
     "ring": scenario_ring,
+    "saturation": scenario_saturation,
 }
 
 

@@ -332,5 +332,62 @@ class Properties(unittest.TestCase):
                             self.assertNotEqual(here.bins[(row, 15)].energy, there.bins[(other, 0)].energy)
 
 
+class Counters(unittest.TestCase):
+    """Counting cycles as the RTL shows them, a clear in the counting cycle, and saturation."""
+
+    def skewed(self):
+        """Stream 0 starts 5 cycles after the others: seven cells of one bin on stream 1 in frame cycles 21 to 27,
+        so three truncations, and a wrong-stream cell on stream 0 in frame cycle 113."""
+        words = []
+        for stream in range(model.STREAMS):
+            words.append(StreamWord(START + (5 if stream == 0 else 0), stream, 0, 1, 9, 0))
+        for offset in range(1, 8):
+            words.append(StreamWord(START + 20 + offset, 1, 1, 0, 0, model.cell_word(100, 0x30, 0x50, 0)))
+        words.append(StreamWord(START + 5 + 113, 0, 1, 0, 0, model.cell_word(100, 0x30, 0x50, 0)))
+        inputs = [SectorInput(4, words=words)]
+        return inputs, START + 5 + 383
+
+    def test_counting_cycles(self):
+        inputs, last = self.skewed()
+        ring = Ring(inputs).run()
+        found = {(name, at) for at, name, _, _ in ring.increments[4]}
+        self.assertIn(("EVENTS", START + 5 + 2), found)
+        self.assertIn(("TRUNCATIONS_1", last - 383 + 25 + 5), found)
+        self.assertIn(("CELL_ERRORS", last - 383 + 113 + 4), found)
+        self.assertIn(("HALO_N_ERRORS", last + 10), found)
+
+    def test_overflow_counted_row_by_row(self):
+        cells = [Cell(1000, row * 16, column * 16, 0) for row in (0, 2, 4) for column in range(1, 14, 2)]
+        cells += [Cell(1000, 6 * 16, 5 * 16, 0), Cell(1000, 8 * 16, 16, 0)]
+        ring = run({2: cells})
+        overflows = sorted((at - T, amount) for at, name, amount, _ in ring.increments[2] if name == "SEED_OVERFLOWS")
+        self.assertEqual(overflows, [(14 + 4, 5), (14 + 6, 1), (14 + 8, 1)])
+
+    def test_increment_in_clear_cycle_lost(self):
+        inputs, last = self.skewed()
+        counting = last - 383 + 5
+        for clear, expected in ((counting + 24, 3), (counting + 25, 2), (counting + 26, 1), (counting + 27, 0)):
+            inputs[0].clears = [clear]
+            ring = Ring(inputs).run()
+            self.assertEqual(ring.counter(4, "TRUNCATIONS_1", 10 ** 6), expected)
+
+    def test_saturation(self):
+        inputs, last = self.skewed()
+        top = model.COUNTER_MAX
+        inputs[0].presets = [(START, "EVENTS", top - 1), (START, "TRUNCATIONS_1", top - 1), (START, "CELL_ERRORS", top)]
+        ring = Ring(inputs).run()
+        self.assertEqual(ring.counter(4, "EVENTS", 10 ** 6), top - 1 + 1)
+        self.assertEqual(ring.counter(4, "TRUNCATIONS_1", 10 ** 6), top)
+        self.assertEqual(ring.counter(4, "CELL_ERRORS", 10 ** 6), top)
+        inputs[0].clears = [last + 1000]
+        ring = Ring(inputs).run()
+        self.assertEqual(ring.counter(4, "TRUNCATIONS_1", 10 ** 6), 0)
+
+    def test_clear_cycle_of_testbench(self):
+        # Hand-computed from the testbench clocks: the access starts at 4,862,293 ps, its setup at the
+        # pclk rise of 4,862,835 ps, the request at 4,892,925 ps, the next clk rise (4404) 475 ps later
+        self.assertEqual(gen_vectors.clear_cycle(4376), (4406, 475))
+
+
 if __name__ == "__main__":
     unittest.main()

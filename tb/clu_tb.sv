@@ -490,6 +490,11 @@ module clu_tb;
         if (cycle >= start)
           break;
       end
+
+      // A clear timed to the cycle is only good when it starts on time
+      if (op[14] && cycle != start)
+        fail($sformatf("APB %s 0x%03h due in cycle %0d started in cycle %0d", direction(op[127]), op[123:112],
+                       start, cycle));
       @(posedge clk);
       #0.001;
 

@@ -20,7 +20,7 @@ SIM_RUN ?= verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wn
            $(3)/$(1) $(4)
 SIM_LINT ?= verilator --lint-only --timing -Wall -Wno-fatal --top-module $(1) -f $(2)
 
-.PHONY: vectors bench ring model-test bench-lint
+.PHONY: vectors bench ring saturation counters-selftest model-test bench-lint
 
 vectors:
 	$(PYTHON) model/gen_vectors.py tests/cases
@@ -33,6 +33,9 @@ $(TB_BUILD)/clu_tb.f: $(TB_RTL) $(TB_MODELS) tb/clu_tb.sv | $(TB_BUILD)/logs
 
 $(TB_BUILD)/ring_tb.f: $(TB_RTL) $(TB_MODELS) tb/ring_tb.sv | $(TB_BUILD)/logs
 	@printf '%s\n' $(TB_MODELS) $(TB_RTL) tb/ring_tb.sv >$@
+
+$(TB_BUILD)/saturation_tb.f: $(TB_RTL) $(TB_MODELS) tb/clu_tb.sv tb/saturation_tb.sv | $(TB_BUILD)/logs
+	@printf '%s\n' $(TB_MODELS) $(TB_RTL) tb/clu_tb.sv tb/saturation_tb.sv >$@
 
 $(TB_BUILD)/logs:
 	mkdir -p $@
@@ -69,6 +72,35 @@ ring: $(TB_BUILD)/ring_tb.f
 	else \
 	  echo "ring: 0 passed, 1 failed, see $$log"; grep -m 3 'BENCH FAIL\|%Error' $$log; exit 1; \
 	fi
+
+# Counter saturation on the RTL only: the bench in a wrapper that deposits the counters through the hierarchy
+saturation: $(TB_BUILD)/saturation_tb.f
+	@log=$(TB_BUILD)/logs/saturation.log; \
+	( $(call SIM_RUN,saturation_tb,$<,$(TB_BUILD)/saturation_tb,+test=saturation +period_ns=$(PERIOD_NS)) ) >$$log 2>&1; \
+	grep '^saturation_tb:' $$log || true; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "saturation: 1 passed, 0 failed"; \
+	else \
+	  echo "saturation: 0 passed, 1 failed, see $$log"; grep -m 3 'BENCH FAIL\|%Error' $$log; exit 1; \
+	fi
+
+# Each counter check must fail on an RTL copy with one line changed, with the message its case expects
+COUNTER_FAULTS = $(sort $(wildcard tests/cases/counters/*.json))
+FAULT = $(PYTHON) tb/rtl_fault.py
+
+counters-selftest: $(TB_BUILD)/clu_tb.f $(TB_BUILD)/ring_tb.f $(TB_BUILD)/saturation_tb.f
+	@passed=0; failed=0; \
+	for case in $(COUNTER_FAULTS); do \
+	  work=$(TB_BUILD)/faults/$$(basename $$case .json); \
+	  top=$$($(FAULT) --case $$case --field top); \
+	  plusargs="$$($(FAULT) --case $$case --field plusargs) +period_ns=$(PERIOD_NS)"; \
+	  rm -rf $$work; \
+	  $(FAULT) --case $$case --out $$work --files $(TB_BUILD)/$$top.f || exit 1; \
+	  ( $(call SIM_RUN,$$top,$$work/files.f,$$work/$$top,$$plusargs) ) >$$work/run.log 2>&1; \
+	  if $(FAULT) --case $$case --judge $$work/run.log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "counters-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Configuration transfer cut by presetn, at 100 MHz and, in the self-test, at a pclk shorter than three clk periods
 TRANSFER_PCLK_NS ?= 10.0
@@ -114,3 +146,22 @@ transfer-selftest: $(TB_BUILD)/config_transfer_tb.f
 	  echo "MISS  a mixed set in trial $(TRANSFER_FAULT_TRIAL) passed the set check, see $$log"; exit 1; \
 	fi; \
 	echo "transfer-selftest: 2 passed, 0 failed"
+
+# No list entry from OWNER_CLAIM on shares a bin with the first seed, and the script
+# must find the placement that breaks the claim one index lower
+OWNER_CLAIM ?= 10
+OWNER_WRONG_CLAIM ?= 9
+
+.PHONY: owner-depth owner-depth-selftest
+
+owner-depth:
+	$(PYTHON) tests/owner_depth.py --claim $(OWNER_CLAIM)
+
+owner-depth-selftest:
+	@output=$$($(PYTHON) tests/owner_depth.py --claim $(OWNER_WRONG_CLAIM) 2>&1); status=$$?; \
+	echo "$$output" | tail -n 7; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^owner-depth: FAIL entry'; then \
+	  echo "owner-depth-selftest: claim $(OWNER_WRONG_CLAIM) refused with a placement"; \
+	else \
+	  echo "MISS  claim $(OWNER_WRONG_CLAIM) was not refused, exit $$status"; exit 1; \
+	fi
