@@ -27,10 +27,18 @@ help:
 	@echo "make xcheck                    four-state reset check of the RTL outputs"
 	@echo "make xcheck-selftest           the reset check on an RTL copy with one reset taken out"
 	@echo "make checks                    all checks of the layout flow"
+	@echo "make saturation                every counter past its largest value, on the RTL"
+	@echo "make counters-selftest         the counter checks on RTL copies with one fault each"
+	@echo "make owner-depth               the deepest seed-list entry that shares a bin with the first seed"
+	@echo "make owner-depth-selftest      the depth proof on a claim one entry too shallow"
 	@echo "make transfer                  presetn at every cycle of a configuration transfer"
 	@echo "make transfer-selftest         the transfer checks on a fast pclk and on a mixed set"
 	@echo "make wrap-link                 timing of the sector 5 to sector 0 halo link on the hand-off views"
 	@echo "make wrap-link-selftest        the link check on a route without repeaters"
+	@echo "make handoff-check             every hand-off view read in a fresh session"
+	@echo "make handoff-check-selftest    the view check on missing, cut and wrong views"
+	@echo "make macro-table               placed macros of the final layout, as a section of the bank map"
+	@echo "make closure-report            worst paths, port groups, clocks and hold cells of the final layout"
 	@echo "make eco                       timing ECO on the routed database"
 	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
@@ -44,7 +52,8 @@ flow: place image
 checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftest check-layout-selftest \
   check-vt equivalence scan-sim scan-sim-selftest xcheck xcheck-selftest
 
-ci: checks model-test bench ring transfer transfer-selftest signoff-function signoff-early
+ci: checks model-test bench ring saturation counters-selftest owner-depth owner-depth-selftest \
+  transfer transfer-selftest signoff-function signoff-early
 
 # Sign-off command runs, each in its own folder
 SIGNOFF ?= signoff
@@ -62,7 +71,8 @@ readme-images: image routed-image
 # Project scripts on the final layout, then the whole sign-off
 signoff-scripts: handoff
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STAGE=final
-	$(MAKE) xcheck ring check-floorplan check-vt equivalence-final wrap-link wrap-link-selftest
+	$(MAKE) xcheck ring check-floorplan check-vt equivalence-final wrap-link wrap-link-selftest \
+	  handoff-check handoff-check-selftest closure-report
 
 signoff: signoff-scripts
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/clu

@@ -81,3 +81,36 @@ wrap-link-selftest: wrap-views
 	  && ! grep -q '^FAIL \(input\|run\|report\|path\):' $(WRAP_OUT)/selftest/wrap_link.rpt \
 	  || { echo "MISS  the link check failed on the route of bare wire, but not on setup slack"; exit 1; }
 	@echo "wrap: self-test passed, the route of bare wire fails on setup slack"
+
+# Hand-off views, each read in a fresh session
+
+VIEW_FILES := $(TOP).def $(TOP).lef $(TOP).v $(TOP).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)
+VIEWS_OUT := $(BUILD)/views
+VIEW_CHECK = $(PYTHON) scripts/wrap_link.py --top $(TOP) --macro-list $(MACRO_LIST) \
+  --slow-libs "$(LAYOUT_LIBS)" --fast-libs "$(FAST_LIBS)" --platform-dir $(PLATFORM_DIR) \
+  --timer '$(call PNR_RUN,{script},{log})' --log-rules tools/log_rules.txt --gds-python '$(GDS_PYTHON)'
+
+.PHONY: handoff-views handoff-check handoff-check-selftest macro-table
+
+handoff-check handoff-check-selftest: PNR_THREADS = $(WRAP_THREADS)
+
+# Check that the views exist, without building them: make handoff writes them
+handoff-views:
+	@for view in $(addprefix $(FINAL_DIR)/,$(VIEW_FILES)); do \
+	  test -f $$view || { echo "views: missing hand-off view $$view (make handoff writes it)"; exit 1; }; done
+
+handoff-check: handoff-views
+	@$(VIEW_CHECK) --views $(FINAL_DIR) --work $(VIEWS_OUT)/check
+
+# Views with a missing file, a cut Liberty, a wrong die, a constraint on no object, a fast view
+# equal to the slow one and a SPEF without one loaded net must each fail the check
+handoff-check-selftest: handoff-views
+	@$(PYTHON) tests/views_selftest.py --cases tests/cases/views/faults.json --views $(FINAL_DIR) \
+	  --work $(VIEWS_OUT)/selftest -- $(VIEW_CHECK)
+
+# Placed macros of the final layout as a section of the bank map, printed for the document
+MACRO_TABLE_RUN ?= signoff-6
+
+macro-table:
+	@$(PYTHON) scripts/macro_table.py --def $(FINAL_DEF) --macro-list $(MACRO_LIST) --run $(MACRO_TABLE_RUN)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing of the wrap-around halo link."""
+"""Timing of the wrap-around halo link, and reading of the hand-off views."""
 
 import argparse
 import gzip
@@ -26,6 +26,19 @@ LIMITS = re.compile(r"^wrap: limits (\w+) violations (\d+)$")
 SEGMENT_UM = 10.0
 RULES_TO_FF = 1000.0
 TIMEOUT_S = 900
+VIEW_LINE = re.compile(r"^view: (\w+) ?(.*)$")
+GDS_READER = """
+import sys
+import klayout.db
+layout = klayout.db.Layout()
+layout.read(sys.argv[1])
+tops = layout.top_cells()
+print("view: top", *[cell.name for cell in tops])
+for cell in tops[:1]:
+    box = cell.dbbox()
+    print("view: bbox", box.left, box.bottom, box.right, box.top)
+print("view: layers", len(layout.layer_indexes()))
+"""
 
 
 class Failure(Exception):
@@ -388,6 +401,25 @@ def write_netlist(path, command, links, route):
     Path(path).write_text("\n".join(lines))
 
 
+def run_session(command, env, out, log_rules, label):
+    try:
+        run = subprocess.run(shlex.split(command), env={**os.environ, **env}, capture_output=True,
+                             text=True, timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise Failure(f"the {label} did not end within {TIMEOUT_S} s")
+    except FileNotFoundError as error:
+        raise Failure(f"the {label} could not be started: {error}")
+    output = run.stdout + run.stderr
+    Path(out).write_text(output)
+    if run.returncode != 0:
+        tail = "\n".join(output.strip().splitlines()[-15:])
+        raise Failure(f"the {label} failed with exit {run.returncode}:\n{tail}")
+    broken = [line for line in output.splitlines() if any(rule.search(line) for rule in log_rules)]
+    if broken:
+        raise Failure(f"the {label} printed lines that its log rules forbid:\n" + "\n".join(broken[:10]))
+    return output
+
+
 def run_corner(args, corner, check, work, files):
     log = work / f"{corner}.log"
     results = work / f"{corner}_results.txt"
@@ -404,21 +436,8 @@ def run_corner(args, corner, check, work, files):
     command = args.timer.format(script=args.tcl, log=log)
     print(f"wrap: {corner} corner, {check}: {command}", flush=True)
     started = time.time()
-    try:
-        run = subprocess.run(shlex.split(command), env={**os.environ, **env}, capture_output=True,
-                             text=True, timeout=TIMEOUT_S)
-    except subprocess.TimeoutExpired:
-        raise Failure(f"the {corner} timing run did not end within {TIMEOUT_S} s")
-    except FileNotFoundError as error:
-        raise Failure(f"the timing tool could not be started: {error}")
-    (work / f"{corner}.out").write_text(run.stdout + run.stderr)
-    print(f"wrap: {corner} run ended with exit {run.returncode} after {time.time() - started:.0f} s", flush=True)
-    if run.returncode != 0:
-        tail = "\n".join((run.stdout + run.stderr).strip().splitlines()[-15:])
-        raise Failure(f"the {corner} timing run failed with exit {run.returncode}:\n{tail}")
-    broken = [line for line in (run.stdout + run.stderr).splitlines() if any(rule.search(line) for rule in files["log_rules"])]
-    if broken:
-        raise Failure(f"the {corner} timing run printed lines that its log rules forbid:\n" + "\n".join(broken[:10]))
+    run_session(command, env, work / f"{corner}.out", files["log_rules"], f"{corner} timing run")
+    print(f"wrap: {corner} run ended after {time.time() - started:.0f} s", flush=True)
     if not results.exists():
         raise Failure(f"the {corner} timing run wrote no results")
     found = {}
@@ -509,6 +528,20 @@ def judge(found, corner, check, failures):
     return lines
 
 
+def platform_lefs(platform):
+    cell_lefs = [str(platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    return [str(platform / "lef" / "asap7_tech_1x_201209.lef")] + cell_lefs
+
+
+def read_log_rules(path):
+    if not path:
+        return []
+    if not Path(path).is_file():
+        raise Failure(f"missing log rules {path}")
+    lines = Path(path).read_text().splitlines()
+    return [re.compile(line) for line in lines if line.strip() and not line.startswith("#")]
+
+
 def check_link(args, work, command, failures):
     platform = Path(args.platform_dir)
     set_rc = platform / "setRC.tcl"
@@ -534,12 +567,7 @@ def check_link(args, work, command, failures):
         check_units(files[f"{corner}_libs"][0])
 
     # Read the log rules
-    files["log_rules"] = []
-    if args.log_rules:
-        if not Path(args.log_rules).is_file():
-            raise Failure(f"missing log rules {args.log_rules}")
-        rules_text = Path(args.log_rules).read_text().splitlines()
-        files["log_rules"] = [re.compile(line) for line in rules_text if line.strip() and not line.startswith("#")]
+    files["log_rules"] = read_log_rules(args.log_rules)
 
     # Read the route, the pins and the wire values
     route = read_route(args.route)
@@ -557,8 +585,7 @@ def check_link(args, work, command, failures):
         write_spef(work / f"wrap_link_{corner}.spef", command, links, route, values[corner], vias)
     keys = ("direction", "label", "slot", "driver", "receiver", "legs", "length", "repeaters")
     (work / "route.json").write_text(json.dumps([{key: link[key] for key in keys} for link in links], indent=1) + "\n")
-    cell_lefs = [str(platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-    files["lefs"] = [str(technology)] + cell_lefs + [args.lef]
+    files["lefs"] = platform_lefs(platform) + [args.lef]
     count = sum(len(link["repeaters"]) for link in links)
     print(f"wrap: {len(links)} bits with {count} repeaters written to {work}", flush=True)
     lines = route_lines(args, route, links, wires, values, width, height)
@@ -576,15 +603,143 @@ def check_link(args, work, command, failures):
     return lines
 
 
+def read_die(path):
+    units = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"] and units and len(words) >= 9:
+                return tuple(float(words[index]) / units for index in (2, 3, 6, 7))
+            elif words[:1] in (["COMPONENTS"], ["ROW"]):
+                break
+    raise Failure(f"{path} gives no UNITS and DIEAREA in its header")
+
+
+def liberty_arcs(path):
+    # Key every pin to the first table row of its first timing group, or to its direction without one
+    arcs = {}
+    for chunk in re.split(r'\bpin\s*\(\s*"?', Path(path).read_text())[1:]:
+        name = re.match(r'[^")\s]+', chunk).group(0)
+        table = re.search(r'timing\s*\(\s*\)\s*\{.*?values\s*\(\s*"([^"]*)"', chunk, re.S)
+        direction = re.search(r"direction\s*:\s*(\w+)", chunk)
+        arcs[name] = table.group(1) if table else (direction and direction.group(1))
+    return arcs
+
+
+def judge_view(kind, path, corner, values, seen, top):
+    die = seen.get("die")
+    if kind in ("lef", "gds") and die is None:
+        raise Failure("no die to compare with, because the DEF was not read")
+    if kind == "lef":
+        width, height = (float(value) for value in values["size"])
+        total, supply = (int(value) for value in values["pins"])
+        if not (math.isclose(width, die[2] - die[0], abs_tol=1e-3)
+                and math.isclose(height, die[3] - die[1], abs_tol=1e-3)):
+            raise Failure(f"macro {top} is {width:g} x {height:g} um, which is not the die of the DEF")
+        return f"macro {top} {width:g} x {height:g} um as the die, {total - supply} signal and {supply} supply pins"
+    if kind == "liberty":
+        if values["cells"] != [top]:
+            raise Failure(f"the library holds the cells {' '.join(values['cells']) or 'none'}, not {top} alone")
+        arcs = seen[corner] = liberty_arcs(path)
+        timed = [pin for pin, arc in arcs.items() if arc not in (None, "input", "output", "inout")]
+        untimed = [pin for pin, arc in arcs.items() if arc == "output"]
+        text = f"cell {top}, {values['pins'][0]} pins, outputs without an arc: {' '.join(untimed) or 'none'}"
+        if corner != "fast":
+            return text
+        if "slow" not in seen:
+            raise Failure("no slow view was read to compare the corner with")
+        same = [pin for pin in timed if seen["slow"].get(pin) == arcs[pin]]
+        if same or not timed:
+            raise Failure(f"{len(same)} of {len(timed)} timed pins have the arcs of the slow view, "
+                          f"such as {' '.join(same[:3])}")
+        return f"{text}, all {len(timed)} timed pins differ from the slow view"
+    if kind == "netlist":
+        return f"{values['instances'][0]} instances linked to the cell and macro Liberty"
+    if kind == "spef":
+        total, loaded, *names = values["unannotated"]
+        if int(loaded):
+            raise Failure(f"drivers with a load and no parasitics: {loaded}, such as {' '.join(names)}")
+        with open(path) as handle:
+            nets = sum(1 for line in handle if line.startswith("*D_NET"))
+        return f"{nets} nets annotated, {total} drivers unannotated, none of them with a load"
+    if kind == "sdc":
+        if not values["clocks"]:
+            raise Failure("no clock defined")
+        clocks = ", ".join(clock.replace(":", " ") + " ps" for clock in values["clocks"])
+        return f"{values['instances'][0]} instances, clocks {clocks}"
+    box = tuple(float(value) for value in values["bbox"])
+    if values["top"] != [top]:
+        raise Failure(f"the top cells are {' '.join(values['top']) or 'none'}, not {top} alone")
+    if not all(math.isclose(a, b, abs_tol=1e-3) for a, b in zip(box, die)):
+        raise Failure(f"the bounding box {box} of {top} is not the die {die} of the DEF")
+    return f"top cell {top}, {box[2] - box[0]:g} x {box[3] - box[1]:g} um as the die, {values['layers'][0]} layers"
+
+
+def check_views(args):
+    folder, work, top = Path(args.views), Path(args.work), args.top
+    rules = read_log_rules(args.log_rules)
+    macros = [line.split() for line in Path(args.macro_list).read_text().splitlines()
+              if line.strip() and not line.startswith("#")]
+    macro_libs = [words[2] for words in macros]
+    libs = {"slow": args.slow_libs.split() + macro_libs, "fast": args.fast_libs.split() + macro_libs}
+    views = [(f"{top}.def", "def", None), (f"{top}.lef", "lef", None),
+             (f"{top}_slow.lib", "liberty", "slow"), (f"{top}_fast.lib", "liberty", "fast"),
+             (f"{top}.v", "netlist", "slow"), (f"{top}_slow.spef", "spef", "slow"),
+             (f"{top}_fast.spef", "spef", "fast"), (f"{top}_func.sdc", "sdc", "slow"),
+             (f"{top}_shift.sdc", "sdc", "slow"), (f"{top}.gds", "gds", None)]
+    environment = {"VIEW_TOP": top, "VIEW_LEFS": " ".join(platform_lefs(Path(args.platform_dir))),
+                   "VIEW_NETLIST": str(folder / f"{top}.v")}
+    seen = {}
+    failed = []
+
+    # Read every view in a session of its own
+    for name, kind, corner in views:
+        path = folder / name
+        started = time.time()
+        try:
+            if not path.is_file():
+                raise Failure("missing (make handoff writes it)")
+            if kind == "def":
+                seen["die"] = read_die(path)
+                x1, y1, x2, y2 = seen["die"]
+                text = f"die {x2 - x1:g} x {y2 - y1:g} um from ({x1:g}, {y1:g})"
+            else:
+                if kind == "gds":
+                    command = f"{args.gds_python} -c {shlex.quote(GDS_READER)} {path}"
+                else:
+                    command = args.timer.format(script=args.view_tcl, log=work / f"{name}.log")
+                env = {**environment, "VIEW_KIND": kind, "VIEW_FILE": str(path),
+                       "VIEW_LIBS": " ".join(libs.get(corner, []))}
+                output = run_session(command, env, work / f"{name}.out", rules, f"{kind} session")
+                values = {}
+                for match in filter(None, map(VIEW_LINE.match, output.splitlines())):
+                    values[match.group(1)] = match.group(2).split()
+                try:
+                    text = judge_view(kind, path, corner, values, seen, top)
+                except (KeyError, ValueError) as error:
+                    raise Failure(f"the {kind} session did not report {error}")
+            print(f"views: {name} read, {text} ({time.time() - started:.1f} s)", flush=True)
+        except Failure as error:
+            failed.append(name)
+            print(f"views: FAIL {name}: {error}", flush=True)
+    if failed:
+        print(f"views: FAIL, {len(failed)} of {len(views)} views of {top}: {' '.join(failed)}")
+        return 1
+    print(f"views: PASS, {len(views)} views of {top} read")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog="The route file gives the layers, the track offsets and pitch, the repeater cell, its first "
                "position and spacing, and the Miller factors of the neighbours (tests/cases/wrap/route.json).")
-    parser.add_argument("--route", required=True, help="route description (JSON)")
-    parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--slow-view", required=True, help="Liberty of the block at the slow corner")
-    parser.add_argument("--fast-view", required=True, help="Liberty of the block at the fast corner")
+    parser.add_argument("--route", help="route description (JSON)")
+    parser.add_argument("--lef", help="abstract of the block")
+    parser.add_argument("--slow-view", help="Liberty of the block at the slow corner")
+    parser.add_argument("--fast-view", help="Liberty of the block at the fast corner")
     parser.add_argument("--slow-libs", required=True, help="cell libraries of the slow corner, space-separated")
     parser.add_argument("--fast-libs", required=True, help="cell libraries of the fast corner, space-separated")
     parser.add_argument("--platform-dir", required=True, help="ASAP7 platform with setRC.tcl and the extraction rules")
@@ -592,10 +747,25 @@ def main():
     parser.add_argument("--timer", required=True, help="batch command of the layout tool, with {script} and {log}")
     parser.add_argument("--log-rules", help="file of regular expressions of log lines that fail a run")
     parser.add_argument("--work", required=True, help="folder of the netlist, SPEF, logs and report")
+    parser.add_argument("--views", help="read each hand-off view in this folder in a fresh session, and time nothing")
+    parser.add_argument("--top", default="clu", help="name of the block, which names its views")
+    parser.add_argument("--macro-list", help="macro list of the platform, with the macro Liberty files")
+    parser.add_argument("--view-tcl", default="scripts/read_view.tcl", help="script that reads one view")
+    parser.add_argument("--gds-python", default="python3", help="Python with the KLayout module")
     args = parser.parse_args()
+    needed = ["macro_list"] if args.views else ["route", "lef", "slow_view", "fast_view"]
+    missing = [f"--{name.replace('_', '-')}" for name in needed if getattr(args, name) is None]
+    if missing:
+        parser.error(f"{' '.join(missing)} required")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    if args.views:
+        try:
+            return check_views(args)
+        except (Failure, OSError) as error:
+            print(f"views: FAIL {error}")
+            return 1
     report = work / "wrap_link.rpt"
     report.unlink(missing_ok=True)
     command = f"scripts/wrap_link.py --route {args.route} --lef {args.lef} --work {args.work}"
