@@ -137,6 +137,166 @@ where *e* is the event parity and *h* is address bit 7.
      - 2, 3
      - 11, 15
 
+Placed macros
+-------------
+
+This section is generated. It was written by ``scripts/macro_table.py`` from
+the final layout of run signoff-6, and ``make macro-table`` writes it again
+from the current final layout. The location is the lower-left corner of the
+placed macro, and the pin side is the die edge that the macro's signal pins
+face after its orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pin side
+     - Role
+   * - ``u_cell_store.bank0_event0_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 90.342
+     - 97.200
+     - FN
+     - east
+     - bank 0, event 0, half 0
+   * - ``u_cell_store.bank0_event0_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 90.342
+     - 73.440
+     - FN
+     - east
+     - bank 0, event 0, half 1
+   * - ``u_cell_store.bank0_event1_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 90.342
+     - 49.680
+     - FN
+     - east
+     - bank 0, event 1, half 0
+   * - ``u_cell_store.bank0_event1_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 90.342
+     - 25.920
+     - FN
+     - east
+     - bank 0, event 1, half 1
+   * - ``u_cell_store.bank1_event0_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 115.074
+     - 97.200
+     - FN
+     - east
+     - bank 1, event 0, half 0
+   * - ``u_cell_store.bank1_event0_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 115.074
+     - 73.440
+     - FN
+     - east
+     - bank 1, event 0, half 1
+   * - ``u_cell_store.bank1_event1_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 115.074
+     - 49.680
+     - FN
+     - east
+     - bank 1, event 1, half 0
+   * - ``u_cell_store.bank1_event1_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 115.074
+     - 25.920
+     - FN
+     - east
+     - bank 1, event 1, half 1
+   * - ``u_cell_store.bank2_event0_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 139.806
+     - 97.200
+     - FN
+     - east
+     - bank 2, event 0, half 0
+   * - ``u_cell_store.bank2_event0_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 139.806
+     - 73.440
+     - FN
+     - east
+     - bank 2, event 0, half 1
+   * - ``u_cell_store.bank2_event1_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 139.806
+     - 49.680
+     - FN
+     - east
+     - bank 2, event 1, half 0
+   * - ``u_cell_store.bank2_event1_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 139.806
+     - 25.920
+     - FN
+     - east
+     - bank 2, event 1, half 1
+   * - ``u_cell_store.bank3_event0_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 164.538
+     - 97.200
+     - FN
+     - east
+     - bank 3, event 0, half 0
+   * - ``u_cell_store.bank3_event0_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 164.538
+     - 73.440
+     - FN
+     - east
+     - bank 3, event 0, half 1
+   * - ``u_cell_store.bank3_event1_half0.u_macro``
+     - ``fakeram7_128x64``
+     - 164.538
+     - 49.680
+     - FN
+     - east
+     - bank 3, event 1, half 0
+   * - ``u_cell_store.bank3_event1_half1.u_macro``
+     - ``fakeram7_128x64``
+     - 164.538
+     - 25.920
+     - FN
+     - east
+     - bank 3, event 1, half 1
+   * - ``u_rx_align0.u_fifo.u_macro``
+     - ``fakeregfile_64x64``
+     - 1.080
+     - 110.160
+     - FN
+     - east
+     - realignment FIFO, stream 0
+   * - ``u_rx_align1.u_fifo.u_macro``
+     - ``fakeregfile_64x64``
+     - 1.080
+     - 75.600
+     - FN
+     - east
+     - realignment FIFO, stream 1
+   * - ``u_rx_align2.u_fifo.u_macro``
+     - ``fakeregfile_64x64``
+     - 1.080
+     - 38.880
+     - FN
+     - east
+     - realignment FIFO, stream 2
+   * - ``u_rx_align3.u_fifo.u_macro``
+     - ``fakeregfile_64x64``
+     - 1.080
+     - 4.320
+     - FN
+     - east
+     - realignment FIFO, stream 3
+
 Reads for a seed
 ----------------
 
