@@ -630,4 +630,5 @@ With ``test_mode`` = 1 and ``scan_en`` = 1 the block shifts its scan chains:
 chain 15 the ``pclk`` flops. Scan flops invert, so a chain's output is its
 input delayed by the chain length and inverted once per flop whose output
 is the inverted one. The synchronizer and reset-synchronizer stages are not
-scanned.
+scanned. Hold ``rst_n`` and ``presetn`` high while the chains shift, because
+``test_mode`` passes both resets straight to the registers.
