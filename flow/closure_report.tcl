@@ -65,6 +65,35 @@ foreach {group pattern direction} $port_groups {
 }
 close $port_file
 
+# Give sample ports' timing in the terms of the Liberty view, measured from the clock port
+# An input's setup is the period less the setup uncertainty, its input delay and its slack, and
+# its hold is its least input delay less the hold uncertainty and its slack. An output's delay is
+# its arrival. The uncertainties are those of the constraints, which the views leave out.
+set setup_uncertainty 30
+set hold_uncertainty 8
+set arc_file [open $report_dir/port_arcs_$tag.rpt w]
+puts $arc_file [format "%-20s %-6s %-6s %10s %10s" port mode corner setup_ps hold_ps]
+foreach port {rx0_data[0] halo_s_rx_valid halo_n_rx_valid cl_data[0] halo_n_tx_valid halo_s_tx_valid apb_rdata[0]} {
+  set object [get_ports $port]
+  if {[get_property $object direction] eq "input"} {
+    set setup_end [lindex [find_timing_paths -from $object -path_delay max] 0]
+    set hold_end [lindex [find_timing_paths -from $object -path_delay min] 0]
+    set period [get_property [get_property $setup_end endpoint_clock] period]
+    set setup_delay [get_property [lindex [get_property $setup_end points] 0] arrival]
+    set hold_delay [get_property [lindex [get_property $hold_end points] 0] arrival]
+    set setup [expr {$period - $setup_uncertainty - $setup_delay - [get_property $setup_end slack]}]
+    set hold [expr {$hold_delay - $hold_uncertainty - [get_property $hold_end slack]}]
+    puts $arc_file [format "%-20s %-6s %-6s %10.1f %10.1f" $port $mode $corner $setup $hold]
+  } else {
+    set late_end [lindex [find_timing_paths -to $object -path_delay max] 0]
+    set early_end [lindex [find_timing_paths -to $object -path_delay min] 0]
+    set late [get_property [lindex [get_property $late_end points] end] arrival]
+    set early [get_property [lindex [get_property $early_end points] end] arrival]
+    puts $arc_file [format "%-20s %-6s %-6s %10.1f %10.1f" $port $mode $corner $late $early]
+  }
+}
+close $arc_file
+
 # Read the latency and skew of each clock at this corner
 set clock_file [open $report_dir/clocks_$tag.rpt w]
 puts $clock_file [format "%-6s %-6s %-6s %12s %12s %10s" clock mode corner earliest_ps latest_ps skew_ps]

@@ -277,7 +277,7 @@ image: place
 	@echo "image: $(PLACED_IMAGE)"
 
 # Worst paths, port groups, clocks and hold cells of each mode at each corner on the final layout,
-# each in a session with that corner alone
+# each in a session with that corner alone, and the endpoints under each timing exception
 .PHONY: closure-report
 
 CLOSURE_DIR := $(OUT)/closure
@@ -292,6 +292,13 @@ closure-report: view-slow view-fast
 	  $(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/closure_$${mode}_$$corner.log || exit 1; \
 	  grep '^closure_report:' $(LOGS)/closure_$${mode}_$$corner.log; \
 	done; done
+	@for mode in $(MODES); do \
+	  REPORT_MODE=$$mode VIEW_CORNER=slow REPORT_DIR=$(CLOSURE_DIR) \
+	    $(call PNR_RUN,flow/exception_report.tcl,$(LOGS)/exceptions_$$mode.log) > /dev/null 2>&1 \
+	    || { tail -5 $(LOGS)/exceptions_$$mode.log; exit 1; }; \
+	  $(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/exceptions_$$mode.log || exit 1; \
+	  grep -v '^    ' $(CLOSURE_DIR)/exceptions_$$mode.rpt; \
+	done
 	@for report in setup_func_slow setup_func_fast hold_func_fast hold_func_slow setup_shift_slow hold_shift_fast; do \
 	  $(PYTHON) scripts/path_split.py --count 5 --internal $(CLOSURE_DIR)/$$report.rpt || exit 1; \
 	  $(PYTHON) scripts/path_split.py --count 5 $(CLOSURE_DIR)/$$report.rpt || exit 1; done
