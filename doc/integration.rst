@@ -8,6 +8,52 @@ the same cycle, and join each block's halo ports to its two neighbours. This
 page gives what you need to place and connect the blocks. The ports, registers
 and timing of one block are in the *Combahee-CLU interface*.
 
+What the chip must close
+------------------------
+
+The block is signed off on its own (the README names the run). Five items
+lie outside it, and each rests on a figure or a check of the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Item
+     - What you must close
+     - Figure or check of the block it rests on
+   * - Wrap-around halo link from sector 5 to sector 0 and back
+     - Route both directions as section *Wrap-around link* gives, within
+       481 ps of wire and repeaters, and time them again on the chip's own
+       routed wires.
+     - ``make wrap-link`` on the block's hand-off views, and the block's halo
+       budgets of 270 ps (transmit) and 330 ps (receive) in its constraints,
+       whose slacks are in section *Timing at both corners*
+   * - The chip's share of the IR-drop limit
+     - Keep the drop from the bumps to the block's M9 straps within what the
+       chip's limit leaves after the block's own drop.
+     - The block's static drop on its own pins (section *Power*), measured by
+       the sign-off with sources 50 um apart on the M9 straps
+   * - Clock skew between sectors 5 and 0, and between any two neighbours
+     - Balance ``clk`` at the six blocks' clock pins so that the skew between
+       two neighbours, and between sectors 5 and 0, fits in the halo slack
+       that the block and the link leave.
+     - The block's clock insertion delay and skew at both corners (section
+       *Timing at both corners*), and the halo slacks of ``make wrap-link``,
+       which assume no skew between the blocks
+   * - Order of resets and configuration
+     - Write the configuration to every block over APB after ``presetn``
+       rises and before the first event, and start events only after the
+       wait that follows ``rst_n`` (section *Resets and configuration*).
+     - The specification's reset rules (*Combahee-CLU interface*, section
+       Resets), tested by the ``core_reset`` and ``apb_reset`` runs of the
+       bench and by ``make transfer``
+   * - ``sector_id`` straps
+     - Tie ``sector_id`` of each block to its sector number, 0 to 5, and hold
+       it while ``clk`` runs.
+     - The constraints give ``sector_id`` 111 ps of input delay in both modes,
+       and the sign-off lists it as a static input with a reason; it does not
+       check that the value holds still
+
 Placement in the column
 -----------------------
 
@@ -239,6 +285,238 @@ the 10 ns ``pclk`` period each way. The block's hand-off views (LEF, Liberty
 at the slow and fast corners, SPEF and SDC by mode) are built by
 ``make handoff``.
 
+Run ``make handoff-check`` to read every view as you would, each in a fresh
+session: the LEF over the platform's technology and cell LEFs, each Liberty
+view alone, the netlist linked to the cell and macro Liberty, each SPEF and
+each mode's SDC on that netlist, all in the layout tool, and the GDS
+in KLayout. It prints one line for each view as it goes. It fails on a view
+that is missing or does not read, on an abstract or GDS whose outline is not
+the die, on a fast view with the arcs of the slow one, on a constraint that
+matches no object, and on a driver with a load that its SPEF leaves without
+parasitics. A driver without a load (an unused macro data bit or adder carry)
+has no wire, so its SPEF does not annotate it. The check reads the views in
+``build/clu/final`` and does not build them.
+
+The Liberty views have no arc on ``cl_data[127:126]``, which are always 0, nor
+on the inputs that no logic uses (``apb_addr[1:0]`` and ``apb_wdata[31:16]``)
+or that the functional mode holds constant (``scan_en`` and ``test_mode``).
+
+Timing at both corners
+----------------------
+
+These figures come from ``make closure-report`` on the final layout of run
+signoff-6, with each mode and corner timed in a session of its own on the
+hand-off SPEF of that corner. The budget is the external delay that the
+block's constraints give a port group. The block's own part is what the
+block uses of the rest of the cycle at SS in ``func``: the period less the
+30 ps setup uncertainty, the budget and the slack. The halo budgets are those
+of section *Halo timing*, and the scan ports take 40% of the ``clk`` period
+(444 ps in ``func``, 4,000 ps in ``shift``). The resets have no budget. They
+are bounded by 1,111 ps (``rst_n``) and 10,000 ps (``presetn``) from the
+port, and have no hold check. All values are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Budget
+     - Own part
+     - Setup ``func`` SS / FF
+     - Setup ``shift`` SS / FF
+     - Hold SS / FF (both modes)
+   * - Streams ``rx*``
+     - 600
+     - 287.6
+     - +193.4 / +355.5
+     - +9,082.4 / +9,244.5
+     - +54.2 / +11.5
+   * - Clusters ``cl_*``
+     - 450
+     - 275.8
+     - +355.2 / +499.8
+     - +9,244.2 / +9,388.8
+     - +116.4 / +52.6
+   * - Halo receive ``halo_*_rx_*``
+     - 751
+     - 263.3 of 330
+     - +66.7 / +207.1
+     - +8,955.7 / +9,096.1
+     - +44.9 / +8.6
+   * - Halo transmit ``halo_*_tx_*``
+     - 811
+     - 218.4 of 270
+     - +51.6 / +145.3
+     - +8,940.6 / +9,034.3
+     - +58.7 / +31.8
+   * - APB inputs
+     - 4,000 (``pclk``)
+     - 877.2
+     - +5,092.8 / +5,557.6
+     - +5,092.8 / +5,557.6
+     - +83.8 / +35.2
+   * - APB outputs
+     - 4,000 (``pclk``)
+     - 282.5
+     - +5,687.5 / +5,837.2
+     - +5,680.6 / +5,837.2
+     - +140.0 / +61.8
+   * - Scan inputs
+     - 444 / 4,000
+     - 272.5
+     - +364.1 / +516.0
+     - +5,697.5 / +5,849.4
+     - +27.8 / +5.0
+   * - Scan outputs
+     - 444 / 4,000
+     - 411.5
+     - +225.1 / +434.7
+     - +5,558.5 / +5,768.1
+     - +139.2 / +63.5
+   * - ``sector_id``
+     - 111
+     - under the 1,111 ps crossing bound
+     - +478.8 / +727.3
+     - +478.8 / +727.3
+     - +82.9 / +23.3
+   * - ``rst_n``
+     - bound 1,111
+     - 100.7 (``func``), 774.2 (``shift``)
+     - +1,010.3 / +1,066.0
+     - +310.6 / +713.3
+     - none
+   * - ``presetn``
+     - bound 10,000
+     - 94.8 (``func``), 319.4 (``shift``)
+     - +9,905.2 / +9,959.1
+     - +5,680.6 / +5,853.1
+     - none
+
+The worst paths between registers and macros inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup
+     - Worst hold
+   * - ``func`` SS
+     - +65.6, ``u_cluster_lane0`` multiplier
+     - +24.1, ``u_align_ctrl`` to ``u_seed_finder``
+   * - ``func`` FF
+     - +520.7, FIFO macro to ``u_binner2``
+     - +5.0, ``u_binner1`` to a cell-store macro's write data
+   * - ``shift`` SS
+     - +467.4, ``counter_select`` to ``u_counter_sync`` (``pclk`` to
+       ``clk`` bound)
+     - +24.1, as in ``func``
+   * - ``shift`` FF
+     - +799.1, as at SS
+     - +5.0, as in ``func``
+
+The sign-off's own figures for the same layout are setup +62.0 ps at SS and
+hold +2.2 ps at FF, both in ``func``. It extracts the layout itself, and its
+worst setup path is a halo receive path.
+
+The chip's ``clk`` tree must balance the blocks against their insertion
+delay. Measured from the ``clk`` pin through the driving buffer that the
+block's constraints assume there, ``clk`` reaches the block's registers and
+macros at the following times, and ``pclk`` its own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Earliest
+     - Latest
+     - Mean (sign-off)
+     - Skew, port skew (sign-off)
+   * - ``clk``, SS
+     - 278.8
+     - 389.2
+     - 317.6
+     - 28.2, 19.8
+   * - ``clk``, FF
+     - 161.7
+     - 225.4
+     - 179.8
+     - not given, 10.8
+   * - ``pclk``, SS
+     - 107.7
+     - 125.7
+     - 120.8
+     - not given, 0.7
+   * - ``pclk``, FF
+     - 56.3
+     - 66.6
+     - 60.7
+     - not given, 0.8
+
+The driving buffer adds about 40 ps at SS and 17 ps at FF to these times.
+The port skew is the spread of the registers at the ports around the mean.
+Sector-to-sector halo paths run between port registers, so the chip's skew
+between two blocks adds to that spread.
+
+The Liberty views give each port's timing from the ``clk`` or ``pclk`` pin.
+For a few ports the table sets the views' values (at 0 ps clock slew, with the
+constraints' load on outputs) beside the block's own report at the same corner
+(setup and hold of an input as the period less the uncertainty, the input
+delay and the slack, and the arrival at an output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, arc
+     - View SS
+     - Block SS
+     - View FF
+     - Block FF
+   * - ``rx0_data[0]`` setup
+     - -137.7
+     - -157.3
+     - -92.5
+     - -105.7
+   * - ``rx0_data[0]`` hold
+     - 205.8
+     - 257.1
+     - 131.9
+     - 158.5
+   * - ``halo_s_rx_valid`` setup
+     - -76.4
+     - -121.7
+     - -64.6
+     - -85.9
+   * - ``halo_n_rx_valid`` setup
+     - -92.6
+     - -136.8
+     - -71.8
+     - -92.6
+   * - ``cl_data[0]`` clock to output, late
+     - 454.0
+     - 541.3
+     - 242.7
+     - 281.7
+   * - ``halo_n_tx_valid`` clock to output, late
+     - 436.0
+     - 522.5
+     - 259.4
+     - 299.1
+   * - ``halo_s_tx_valid`` clock to output, late
+     - 405.8
+     - 490.5
+     - 228.0
+     - 266.7
+   * - ``apb_rdata[0]`` clock to output, late
+     - 236.2
+     - 321.9
+     - 115.4
+     - 151.5
+
+The views leave out the clock pin's driving buffer and the 5% derates, and the
+block's report has both, so the block's values are later by the buffer's delay
+and the derate. A chip that times the views adds its own clock driver and
+derates, as ``make wrap-link`` does. Paths through the macros rest on their
+typical-only views at both corners, under the 10% derate of the constraints.
+
 Power
 -----
 
@@ -246,7 +524,11 @@ The block's supply pins are its M9 straps, 1.6 um wide and 21.6 um apart for
 each rail. The chip feeds them at bump sites assumed 50 um apart. The static
 drop limit of 2% of the supply applies to each rail of the block as measured
 on its own pins. The chip's own drop from the bumps to those straps comes on
-top, so the chip must budget the two together within its own limit.
+top, so the chip must budget the two together within its own limit. The block's
+own static drop is 1.46% on VDD and 1.39% on VSS (run signoff-6), at 95.6 mW
+on the bench's workload. That power counts the macros' typical-only Liberty
+power and the specification's assumed macro power on top of it, so both
+figures are pessimistic estimates.
 
 Resets and configuration
 ------------------------

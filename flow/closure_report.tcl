@@ -22,6 +22,15 @@ foreach {check delay} {setup max hold min} {
     -format full_clock_expanded -fields {input_pins} -digits 1 > $report_dir/${check}_$tag.rpt
 }
 
+# Report the worst path between registers and macros of each check
+set register_clocks [all_registers -clock_pins]
+set register_data [all_registers -data_pins]
+foreach {check delay} {setup max hold min} {
+  report_checks -path_delay $delay -from $register_clocks -to $register_data -group_path_count 5 \
+    -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {input_pins} -digits 1 \
+    > $report_dir/internal_${check}_$tag.rpt
+}
+
 # Report the worst path of each port group
 # Each row gives the group, the check, the worst slack, its start and end, and the data arrival
 # at the end, so that the block's own part can be read beside the budget.

@@ -300,7 +300,9 @@ closure-report: view-slow view-fast
 	  grep -v '^    ' $(CLOSURE_DIR)/exceptions_$$mode.rpt; \
 	done
 	@for report in setup_func_slow setup_func_fast hold_func_fast hold_func_slow setup_shift_slow hold_shift_fast; do \
-	  $(PYTHON) scripts/path_split.py --count 5 --internal $(CLOSURE_DIR)/$$report.rpt || exit 1; \
 	  $(PYTHON) scripts/path_split.py --count 5 $(CLOSURE_DIR)/$$report.rpt || exit 1; done
+	@for mode in $(MODES); do for corner in $(VIEW_CORNERS); do for check in setup hold; do \
+	  $(PYTHON) scripts/path_split.py --count 1 $(CLOSURE_DIR)/internal_$${check}_$${mode}_$$corner.rpt || exit 1; \
+	done; done; done
 	@$(PYTHON) scripts/path_split.py --summary $(CLOSURE_DIR)/scan_hold_shift_fast.rpt
 	@cat $(CLOSURE_DIR)/ports_*.rpt $(CLOSURE_DIR)/clocks_*.rpt $(CLOSURE_DIR)/hold_cells.rpt

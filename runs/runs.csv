@@ -26,3 +26,4 @@ eco-1,as route-6 with the clock at 1030 ps in a scratch copy of the layout const
 signoff-4,as route-7,whole sign-off of the routed layout (stopped before clocks and ir),not recorded,not recorded,not recorded,none,not recorded,11251.1,68705,not recorded,runs/signoff-4.rst
 route-8,commit 79f3cc9 (port buffers kept from repair),routed and extracted in func at both corners,43.3,0.0,4.0,none,0,11334.1,69674,not recorded,runs/signoff-4.rst
 signoff-5,commit 79f3cc9 (route-8),whole sign-off of the routed layout,42.6,0.0,6.3,none,0,11345.6,69936,57.0,runs/signoff-5.rst
+signoff-6,commit bbef6e5 (die 1.6 to 1 at 52%),whole sign-off of the routed layout,62.0,0.0,2.2,none,0,11328.6,69549,56.9,runs/signoff-6.rst

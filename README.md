@@ -12,7 +12,7 @@ store is rebanked onto 128x64 macros (see the *Cell-store bank map*).
 
 ![Routed layout of clu](doc/images/clu_routed.png)
 
-The picture shows the routed block of run signoff-5: the four realignment
+The picture shows the routed block of run signoff-6: the four realignment
 buffers on the west edge, the binner and histogram band, the cell store as
 four columns of four macros with their pins facing east, and the cluster
 lanes and record buffer towards the east edge. The halo pins are the two
@@ -21,20 +21,22 @@ the sector above joins to it.
 
 ## Status
 
-The block is signed off: the whole sign-off of run signoff-5 ended in
-SIGNOFF PASS (28 checks passed, 6 not applicable), and the project's own
-scripts pass on the same layout. Figures below come from that run and that
-layout, built at commit `79f3cc9`.
+The block is signed off: the whole sign-off of run signoff-6 ended in
+SIGNOFF PASS (28 checks passed, 6 not applicable), with the die-area goal,
+and the project's own scripts pass on the same layout. Figures below come
+from that run and that layout, built at commit `bbef6e5`; later commits
+change only documents and reports.
 
 The RTL was frozen at commit `6a31380`. One change has been made since, for
 design-review finding R13 (commit `0485364`): inside a sector the seed test
-gives a tie to the earlier bin. At the 52% starting utilization and the 1.6
-aspect ratio the outline is:
+gives a tie to the earlier bin. The die is east-west 1.6 times north-south,
+at 52% utilization at the start of placement (derived in the plan, section
+Floorplan):
 
-| | Width | Height | Area |
-|---|---|---|---|
-| Die | 228.204 um | 143.640 um | 32,779.2 um2 |
-| Core | 226.044 um | 141.480 um | 31,980.7 um2 |
+| | Width | Height | Ratio | Area |
+|---|---|---|---|---|
+| Die | 228.960 um | 143.100 um | 1.600 | 32,764.2 um2 |
+| Core | 226.800 um | 140.940 um | 1.609 | 31,965.2 um2 |
 
 The block is one flat level, so its own sign-off times every path, and no
 flat-timing script across levels is needed. The halo link from sector 5 round
@@ -43,55 +45,66 @@ the block's hand-off views.
 
 ## Targets and results
 
-Figures come from run signoff-5 (the whole sign-off of commit `79f3cc9`),
-from the project's own scripts on the same layout, and from the runs named in
-the last column.
+Figures come from run signoff-6 (the whole sign-off of commit `bbef6e5`),
+from the project's own scripts on the same layout (`make signoff-scripts`,
+with `make closure-report`), and from the runs named in the last column. The
+run record *Run signoff-6* has the worst paths, the exceptions and the hold
+cells.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV | 1.111 ns, 30 ps setup uncertainty, 5% derates | setup slack +42.6 ps (func, SS) | signoff-5 |
-| Hold, also at FF | 8 ps uncertainty | hold slack +6.3 ps (func, FF), +16.5 ps (SS) | signoff-5 |
-| Scan shift | 100 MHz | setup +418.6 ps (shift, SS), 16 chains flushed | signoff-5, `make scan-sim` |
-| APB | 100 MHz, asynchronous | timed in both modes, crossings bounded and listed | signoff-5 |
-| Port delays | streams 600 ps in, clusters 450 ps out, halo 390 ps each way, APB 40% | met; the halo ports within tighter bounds of 270 ps (transmit) and 330 ps (receive) | signoff-5 |
-| Event throughput | one event per 384 cycles | 384 cycles | signoff-5 (`bench_event_cycles`) |
-| Event latency | fixed, at most 448 cycles | 448 at the reset value, 227 at the least | signoff-5, `test=config` |
+| Core clock, setup in `func` | 1.111 ns at SS 0.63 V 100 C, 30 ps uncertainty, 5% derates | +62.0 ps at SS, +164.4 ps at FF | signoff-6 |
+| Hold in `func` | 8 ps uncertainty | +25.1 ps at SS, +2.2 ps at FF | signoff-6 |
+| Scan shift, setup in `shift` | 100 MHz | +320.1 ps at SS, +718.6 ps at FF, 16 chains flushed | signoff-6, `make scan-sim` |
+| Hold in `shift` | 8 ps uncertainty | +25.1 ps at SS, +2.2 ps at FF | signoff-6 |
+| Hold cells | none specified | 9,665: 6,105 on scan inputs (`shift`), 3,436 on other pins (`func`), 124 on both | `make closure-report` on the signoff-6 layout |
+| APB | 100 MHz, asynchronous | timed in both modes, crossings bounded and listed | signoff-6 |
+| Port delays | streams 600 ps in, clusters 450 ps out, halo 390 ps each way, APB 40% | met; the halo ports within tighter bounds of 270 ps (transmit) and 330 ps (receive) | signoff-6 |
+| Event throughput | one event per 384 cycles | 384 cycles | signoff-6 (`bench_event_cycles`) |
+| Event latency | fixed, at most 448 cycles | 448 at the reset value, 227 at the least | signoff-6, `test=config` |
 | Halo round trip | at most 5 cycles | 4 cycles, with no register on any sector-to-sector link | `make ring`, `make wrap-link` |
-| Sector 5 to sector 0 link | one cycle | setup +253.7 ps (SS), hold +193.9 ps (FF), on the specified route | `make wrap-link` on the views of signoff-5 |
-| Size | about 50,000 instances | 53,889 synthesized cells, 69,936 placed with taps and repair (no depth from 16 to 28 reaches 50,000) | signoff-5, runs table |
-| Starting utilization | 52% | 51.9% at placement, 57.0% routed | `make check-floorplan`, signoff-5 |
-| Outline | east-west 1.6 times north-south | core 226.044 x 141.480 um | signoff-5 |
-| SLVT share | at most 25% of instances | 1.9% routed | `make check-vt` on the routed stage |
-| Static IR drop | at most 2% per rail | 1.46% | signoff-5 |
-| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (M1 holds pins and rails) | signoff-5 (`routing`) |
-| Clock | skew and insertion measured at both corners | latency 323.9 ps, skew 29.8 ps, port skew 17.9 ps, clock slew 39.2 ps | signoff-5 |
-| Power | workload at 900 MHz | 95.7 mW, of which 86.1 mW macros (estimate) | signoff-5 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, 0 opens and shorts | signoff-5 |
+| Sector 5 to sector 0 link | one cycle | setup +255.5 ps (SS), hold +185.1 ps (FF), on the specified route | `make wrap-link` on the views of signoff-6 |
+| Size | about 50,000 instances | 53,889 synthesized cells, 69,549 placed with taps and repair (no depth from 16 to 28 reaches 50,000) | signoff-6, runs table |
+| Outline | 52% at the start, east-west 1.6 times north-south, die at most 32,900 um2 | 51.9% at the start, die 228.960 x 143.100 um (1.600), 32,764 um2; 56.9% routed | signoff-6, `make check-floorplan` |
+| SLVT share | at most 25% of instances | 3.2% after global routing | `make check-vt` stage report |
+| Static IR drop | at most 2% per rail | 1.46% VDD, 1.39% VSS (pessimistic estimate, below) | signoff-6 |
+| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (M1 holds pins and rails) | signoff-6 (`routing`) |
+| Clock tree | skew and insertion measured at both corners | mean arrival 317.6 ps at SS and 179.8 ps at FF, registers reached between 278.8 and 389.2 ps at SS and 161.7 and 225.4 ps at FF; skew 28.2 ps, port skew 19.8 ps (SS) and 10.8 ps (FF), clock slew 37.7 ps | signoff-6, `make closure-report` |
+| Power | workload at 900 MHz | 95.6 mW (pessimistic estimate, below) | signoff-6 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, 0 opens and shorts | signoff-6 |
 | Withdrawn macro shape | none in the built macro list | none, and a reference to it fails to link | `make check-platform` |
-| Verification | bench, coverage, mutants | 12 runs pass, 100% of lines and branches, 93.3% and 100% of mutants caught (96.7% and 100% after commit `0faf48d`, one survivor, below) | signoff-5, CI of `0faf48d` |
+| Verification | bench, coverage, mutants | 12 runs pass, 100% of lines and branches, 96.7% and 100% of mutants caught (one survivor, proved unreachable) | signoff-6, `make owner-depth` |
 
 The macros have typical-only views and no layout, so timing through them,
-their power and the IR drop are estimates.
+their power and the IR drop are estimates. The power of 95.6 mW is the bench's
+`test=workload` run at the typical corner: internal 64.2 mW, switching
+3.6 mW and leakage 2.6 mW from Liberty, with 3.3 mW in the clock tree and
+clock gates, plus 25.2 mW that the sign-off adds for the macros (the
+specification's assumed 1.2 mW for each `fakeram7_128x64` and 1.5 mW for each
+`fakeregfile_64x64`). The sign-off adds those figures on top of the macros'
+own typical-only Liberty power (60.9 mW), so the macros' 86.1 mW, the total
+and the IR drop computed from it are pessimistic estimates.
 
 ## Open items and known weaknesses
 
 * One mutant survives: a comparison of list entry 13 with the first seed in
-  the owner test, which no input can reach, because under the seed tie rule
-  no list entry from 10 on can share a bin with the first seed. Run
-  signoff-5 also left a stuck bit of the live histogram (bin 108, bit 8)
-  alive. Probe events in `test=limits` (commit `0faf48d`) now catch it and
-  every other single stuck-at fault of the histogram's energy bits, and the
-  function checks on a clean clone of `0faf48d` caught 29 of the 30 drawn
-  mutants. The whole sign-off has not been run again since.
-* Design-review finding R8 is only partly covered: the bench reads the
-  keeper's `SEED_OVERFLOWS`, not the other sector's.
+  the owner test. `make owner-depth` proves that no input reaches it: it walks
+  every set of non-touching seeds that can stand between the first seed and
+  an entry that shares a bin with it, and the deepest such entry is 9.
+* Hold at the fast corner has 2.2 ps to spare, at the write data of a
+  cell-store macro, whose 50 ps hold time comes from a typical-only view.
+* 6,105 hold cells pad scan links that cross between leaves of the clock
+  tree, because the chains are stitched before the tree is built. Only 914 of
+  those links would miss hold without them. Stitching by leaf after the tree
+  would recover most of that area and leakage.
 * No seed-list depth from 16 to 28 reaches the planned 50,000 instances. The
   block is built at depth 16, the nearest, and comes to about 70,000 placed
-  instances with taps, clock tree and hold buffers.
-* Hold at the fast corner has only a few picoseconds to spare.
-* The bench does not test counter saturation, an increment in the cycle of a
-  counter clear, or scan capture. The scan shift simulation runs without
-  timing.
+  instances with taps, clock tree and hold cells.
+* Counter saturation is tested on the RTL only (`make saturation` deposits
+  the counters through the hierarchy), not on the netlists. Scan capture is
+  not simulated, and the scan shift simulation runs without timing.
+* The sign-off's `rtl` check rests 36 of 52,672 compare points (the lanes'
+  multiplier products) on random cycles rather than a proof.
 * `make wrap-link` times the route that the integration notes specify, with
   the platform's wire values and a coupling estimate, not the chip's routed
   wires. The chip's own clock skew between sector 5 and sector 0 comes out of
@@ -101,6 +114,8 @@ their power and the IR drop are estimates.
   transfer testbench saw the first failure at three.
 * The ECO stage (`make eco`) found nothing to mend on the signed-off layout.
   Its repair path has run only on a deliberately tightened clock (run eco-1).
+* The sign-off's own notes: the ASAP7 DRC deck ran on 69 of the die's 345
+  windows, and LVS traced metal and vias without extracting devices.
 
 ## Test command
 
