@@ -125,17 +125,41 @@ make ci
 
 It synthesizes and places the block, runs the project's layout checks, the
 scan shift and four-state reset simulations and the equivalence check, the
-model's self-test, the bench and the ring testbench, the sign-off command's
-function checks (lock, design, bench, coverage, mutants) and its early
-constraint check on the placed design, and the configuration-transfer
-testbench with its self-test. It took 18 minutes on a clean clone of commit
-`0faf48d` on this machine.
+model's self-test, the bench and the ring testbench, the counter saturation
+bench and the counter checks' self-test, the owner-test depth proof with its
+self-test, the configuration-transfer testbench with its self-test, the
+sign-off command's function checks (lock, design, bench, coverage, mutants)
+and its early constraint check on the placed design. It took 18 minutes on a
+clean clone of commit `e9db8e5` on this machine.
 
 `make signoff` builds the block from the checkout to GDS and its hand-off
 views (`make handoff`: GDS, LEF, Liberty at the slow and fast corners,
 netlist, SPEF and SDC by mode), runs the project's scripts on the final
-layout (including the wrap-around link timing) and then the whole sign-off.
-It takes about an hour.
+layout (including the wrap-around link timing, the view check and the
+closure report) and then the whole sign-off. It takes about 80 minutes.
+
+## Hand-off
+
+`make handoff` builds every view from the final database, and
+`make handoff-check` reads each one in a fresh session and reports it. The
+views are build outputs and are not committed.
+
+| View | Make target | Build path |
+|---|---|---|
+| GDS | `make final` | `build/clu/final/clu.gds` |
+| LEF abstract | `make final` | `build/clu/final/clu.lef` |
+| Netlist | `make final` | `build/clu/final/clu.v` |
+| DEF | `make final` | `build/clu/final/clu.def` |
+| Liberty, SS and FF | `make view-slow`, `make view-fast` | `build/clu/final/clu_slow.lib`, `clu_fast.lib` |
+| SPEF, SS and FF | `make view-slow`, `make view-fast` | `build/clu/final/clu_slow.spef`, `clu_fast.spef` |
+| SDC, `func` and `shift` | `make sdc-func`, `make sdc-shift` | `build/clu/final/clu_func.sdc`, `clu_shift.sdc` |
+
+The *Combahee-CLU integration notes* open with what the chip must close
+outside the block (the wrap-around halo link, the chip's share of the IR-drop
+limit, the clock skew between sectors, the order of resets and configuration
+and the `sector_id` straps), and give the block's timing at both corners. The
+*Cell-store bank map* gives each macro's placed location, orientation and pin
+side.
 
 ## Tools
 
