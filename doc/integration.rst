@@ -239,7 +239,7 @@ paired, with the block's own timing of the same layout, and every halo pin
 agreed within 0.4 ps at both corners. The comparison is not repeated by
 ``make wrap-link``.
 
-On the hand-off views of the layout of run signoff-5 (``make wrap-link``)
+On the hand-off views of the layout of run signoff-6 (``make wrap-link``)
 the check gives:
 
 .. list-table::
@@ -251,20 +251,20 @@ the check gives:
      - Wire delay
    * - Setup, slow corner
      - Sector 5 to sector 0
-     - +253.9 ps
-     - 411.9 ps at most
+     - +271.2 ps
+     - 411.1 ps at most
    * - Setup, slow corner
      - Sector 0 to sector 5
-     - +253.7 ps
-     - 467.1 ps at most
+     - +255.5 ps
+     - 467.3 ps at most
    * - Hold, fast corner
      - Sector 5 to sector 0
-     - +193.9 ps
-     - 110.8 ps at least
+     - +185.1 ps
+     - 110.9 ps at least
    * - Hold, fast corner
      - Sector 0 to sector 5
-     - +208.3 ps
-     - 132.0 ps at least
+     - +193.5 ps
+     - 131.9 ps at least
 
 The wire delay runs from a transmit pin to its receive pin, with the 5%
 derate, and its longest stays within the 481 ps. The slack is larger than the
