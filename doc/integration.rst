@@ -306,7 +306,8 @@ Timing at both corners
 
 These figures come from ``make closure-report`` on the final layout of run
 signoff-6, with each mode and corner timed in a session of its own on the
-hand-off SPEF of that corner. The budget is the external delay that the
+hand-off SPEF of that corner. Run release-1.0 rebuilt the same layout from a
+clean clone of release 1.0 and gave the same tables. The budget is the external delay that the
 block's constraints give a port group. The block's own part is what the
 block uses of the rest of the cycle at SS in ``func``: the period less the
 30 ps setup uncertainty, the budget and the slack. The halo budgets are those

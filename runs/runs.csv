@@ -27,3 +27,4 @@ signoff-4,as route-7,whole sign-off of the routed layout (stopped before clocks 
 route-8,commit 79f3cc9 (port buffers kept from repair),routed and extracted in func at both corners,43.3,0.0,4.0,none,0,11334.1,69674,not recorded,runs/signoff-4.rst
 signoff-5,commit 79f3cc9 (route-8),whole sign-off of the routed layout,42.6,0.0,6.3,none,0,11345.6,69936,57.0,runs/signoff-5.rst
 signoff-6,commit bbef6e5 (die 1.6 to 1 at 52%),whole sign-off of the routed layout,62.0,0.0,2.2,none,0,11328.6,69549,56.9,runs/signoff-6.rst
+release-1.0,commit 57c6f1d (release 1.0) from a clean clone,make signoff then signoff --release,62.0,0.0,2.2,none,0,11328.6,69549,56.9,runs/release-1.0.rst

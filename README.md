@@ -21,11 +21,14 @@ the sector above joins to it.
 
 ## Status
 
-The block is signed off: the whole sign-off of run signoff-6 ended in
-SIGNOFF PASS (28 checks passed, 6 not applicable), with the die-area goal,
-and the project's own scripts pass on the same layout. Figures below come
-from that run and that layout, built at commit `bbef6e5`; later commits
-change only documents and reports.
+Release 1.0 is commit `57c6f1d` (tag `v1.0`). From a clean clone of that
+commit, `make signoff` and then `signoff run signoff/clu.toml --release` both
+ended in SIGNOFF PASS (29 checks passed, 5 not applicable), with the die-area
+goal and the record check (run release-1.0). The project's own scripts pass
+on the same layout. The figures below come from that run, which gave the same
+layout and the same figures as run signoff-6, the whole sign-off of commit
+`bbef6e5` that recorded them. Later commits change only documents and run
+records. To rebuild 1.0, check out `v1.0` and run `make signoff`.
 
 The RTL was frozen at commit `6a31380`. One change has been made since, for
 design-review finding R13 (commit `0485364`): inside a sector the seed test
@@ -45,11 +48,12 @@ the block's hand-off views.
 
 ## Targets and results
 
-Figures come from run signoff-6 (the whole sign-off of commit `bbef6e5`),
-from the project's own scripts on the same layout (`make signoff-scripts`,
-with `make closure-report`), and from the runs named in the last column. The
-run record *Run signoff-6* has the worst paths, the exceptions and the hold
-cells.
+Figures come from run release-1.0 (commit `57c6f1d`, the same figures as run
+signoff-6 of commit `bbef6e5`, named in the table), from the project's own
+scripts on the same layout (`make signoff-scripts`, with
+`make closure-report`), and from the runs named in the last column. The run
+record *Run signoff-6* has the worst paths, the exceptions and the hold
+cells, and *Run release-1.0* the release.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -86,6 +90,8 @@ own typical-only Liberty power (60.9 mW), so the macros' 86.1 mW, the total
 and the IR drop computed from it are pessimistic estimates.
 
 ## Open items and known weaknesses
+
+These stand open at release 1.0.
 
 * One mutant survives: a comparison of list entry 13 with the first seed in
   the owner test. `make owner-depth` proves that no input reaches it: it walks
