@@ -30,6 +30,14 @@ PNR_VERSION = $(PNR_TOOL) --version
 PNR_CTS_ARGS := -max_skew 30 -max_slew 60
 export PNR_CTS_ARGS
 
+# Options of the layout tool's own hold repair: pad only the ends that miss the hold margin.
+# By default it also pads ends that meet the margin narrowly, for coupling and variation
+# (RSZ-9495); the constraints already carry 8 ps of hold uncertainty, the flow aims 5 ps past it,
+# and on the first layout with the chains stitched by leaf that padding took 2,890 cells in the
+# global-route stage on ends that met hold by 5 ps or more without them after extraction.
+PNR_HOLD_ARGS := -hold_missed_only
+export PNR_HOLD_ARGS
+
 # Simulation
 SIM_TOOL := poppy
 SIM_VERSION = $(SIM_TOOL) --version
