@@ -21,6 +21,9 @@ help:
 	@echo "make check-floorplan           placed design against the floorplan and scan plan"
 	@echo "make check-floorplan-selftest  the floorplan check on the bad inputs of tests/cases/floorplan"
 	@echo "make check-layout-selftest     the flow's own layout checks on bad inputs"
+	@echo "make check-scan-tree           chains of the tree stage: each leaf's flops together, as planned"
+	@echo "make check-scan-tree-selftest  that check on the bad chain lists of tests/cases/scan_tree"
+	@echo "make check-floorplan-final     the floorplan, scan and leaf-order check on the final layout"
 	@echo "make check-vt                  SLVT share of the placed design"
 	@echo "make scan-sim                  scan shift of the placed netlist through all 16 chains"
 	@echo "make scan-sim-selftest         the scan shift check on the stitching faults of tests/cases/scan"
@@ -39,6 +42,7 @@ help:
 	@echo "make handoff-check-selftest    the view check on missing, cut and wrong views"
 	@echo "make macro-table               placed macros of the final layout, as a section of the bank map"
 	@echo "make closure-report            worst paths, port groups, clocks and hold cells of the final layout"
+	@echo "make hold-cause-selftest       the hold-cause classifier on the reports of tests/cases/hold_cause"
 	@echo "make eco                       timing ECO on the routed database"
 	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
@@ -50,9 +54,9 @@ help:
 flow: place image
 
 checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftest check-layout-selftest \
-  check-vt equivalence scan-sim scan-sim-selftest xcheck xcheck-selftest
+  check-vt equivalence scan-sim scan-sim-selftest xcheck xcheck-selftest check-scan-tree check-scan-tree-selftest
 
-ci: checks model-test bench ring saturation counters-selftest owner-depth owner-depth-selftest \
+ci: checks hold-cause-selftest model-test bench ring saturation counters-selftest owner-depth owner-depth-selftest \
   transfer transfer-selftest signoff-function signoff-early
 
 # Sign-off command runs, each in its own folder
@@ -70,8 +74,8 @@ readme-images: image routed-image
 
 # Project scripts on the final layout, then the whole sign-off
 signoff-scripts: handoff
-	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STAGE=final
-	$(MAKE) xcheck ring check-floorplan check-vt equivalence-final wrap-link wrap-link-selftest \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STAGE=final SCAN_CHAIN_LIST=$(CTS_SCAN_CHAINS)
+	$(MAKE) xcheck ring check-floorplan check-floorplan-final check-vt equivalence-final wrap-link wrap-link-selftest \
 	  handoff-check handoff-check-selftest closure-report
 
 signoff: signoff-scripts

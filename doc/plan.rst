@@ -198,11 +198,40 @@ Scan and test
 -------------
 
 Every flop except the synchronizer and reset-synchronizer stages is scanned.
-Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched
-by placement after the first global placement. Chains 0 to 14 hold the
-``clk`` flops in about equal lengths and chain 15 the ``pclk`` flops, so no
-chain crosses a clock. ``SDFHx1`` has only an inverted output, so a chain
-inverts once per flop. ``scan_en`` gets a buffer tree.
+Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after the floorplan. Chains 0
+to 14 hold the ``clk`` flops in about equal lengths (1,117 or 1,118) and
+chain 15 the 129 ``pclk`` flops, so no chain crosses a clock. ``SDFHx1`` has
+only an inverted output, so a chain inverts once per flop. ``scan_en`` gets a
+buffer tree.
+
+The chains are stitched twice. After the first global placement they run by
+location, in strips from west to east, so that placement sees the scan
+wires. Once the clock trees are built, the tree stage stitches them again
+along the trees, ahead of hold repair:
+
+#. Each domain's flops are put in the order of a depth-first walk of its
+   tree from the clock port. At each node the branches follow one another
+   nearest first, by the centre of the flops below them, so a leaf follows a
+   sibling under the same branch.
+#. Every leaf's flops stand together. Within a leaf the path starts at the
+   flop nearest the one before, goes nearest first, and is then shortened by
+   reversing sections (2-opt), counting the step to the next leaf.
+#. The ``clk`` walk is cut into 15 chains of equal length, as before, and the
+   ``pclk`` walk is chain 15. A leaf is split only where a chain ends.
+#. The stage writes the chain list, which the scan shift simulation and the
+   floorplan and scan check read on the final layout.
+
+The order serves hold. A scan input has an 8 ps hold time at the fast
+corner, and two flops on one leaf share their whole clock path, so the
+check gets back all its common-path pessimism and the link needs no delay.
+Stitched by location, 11,959 of the 16,869 links joined flops on different
+leaves. Such a link carries the skew between two leaves and gets back only
+the pessimism of the shared part of the tree: release 1.0 had 6,105 hold
+cells on scan inputs. Stitched by leaf, 1,025 links leave a leaf, each for
+the next leaf of the walk, which mostly shares a branch with it. The cost is scan wire, since
+a leaf's flops are spread among those of other leaves: the flop-to-flop scan
+wire grew from about 31,000 to about 49,000 um. The figures of each release
+are in the README and the run records.
 
 The modes and the constraint file of each are:
 

@@ -93,9 +93,11 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(PNR_CTS_ARGS)
 
-# Give each macro a leaf buffer beside the leaf of its nearest register
+# Give each macro a clock buffer of its own, on a branch above the leaf of its nearest register
 # A macro clock pin (25 fF) loads a leaf as much as fifty flops, so each macro gets a buffer of its
-# own, driven from the same branch and sized like the register leaf, and so clocked with the registers.
+# own. Driven from the leaf's own branch, the macros were clocked 8 to 24 ps after the registers
+# that write them at the fast corner, and 35 to 52 ps with the derates, which cost 596 hold
+# cells on their write data (release 1.0). The buffer now hangs macro_clock_climb levels higher.
 set macro_buffers [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
@@ -128,8 +130,21 @@ foreach entry $macro_clocks {
       error "cts: the register leaf next to [$macro getName] has no tree buffer"
     }
     set branch [[$leaf_driver findITerm A] getNet]
+    set climb [dict get $macro_clock_climb [[$macro getMaster] getName]]
+    for {set level 0} {$level < $climb} {incr level} {
+      set branch_driver NULL
+      foreach other [$branch getITerms] {
+        if {[$other isOutputSignal]} {
+          set branch_driver [$other getInst]
+        }
+      }
+      if {$branch_driver eq "NULL" || ![string match BUF* [[$branch_driver getMaster] getName]]} {
+        break
+      }
+      set branch [[$branch_driver findITerm A] getNet]
+    }
     set index [dict size $macro_buffers]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_buffer_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
     set macro_net [odb::dbNet_create $block macro_clock_$index]
     $macro_net setSigType CLOCK
     [$buffer findITerm A] connect $branch
@@ -168,6 +183,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $bare_clocks gated clocks given a buffer"
 
+# Stitch the scan chains again along the trees, ahead of hold repair
+source flow/scan_restitch.tcl
+
 # Time port budgets against the tree
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -180,7 +198,7 @@ set_dont_use $repair_dont_use
 unset_dont_use $hold_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(PNR_HOLD_ARGS)
 detailed_placement
 check_placement -verbose
 

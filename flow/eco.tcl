@@ -69,7 +69,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(PNR_HOLD_ARGS)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Find the new, resized and removed cells

@@ -45,6 +45,7 @@ PLACED_IMAGE := $(OUT)/images/$(TOP)_placed.png
 EQUIV_DIR = $(shell realpath -m $(OUT))/equivalence
 CTS_DB := $(OUT)/cts/cts.odb
 CTS_DEF := $(OUT)/cts/cts.def
+CTS_SCAN_CHAINS := $(OUT)/cts/scan_chains.txt
 GRT_DB := $(OUT)/route/global_route.odb
 GRT_DEF := $(OUT)/route/global_route.def
 GRT_GUIDES := $(OUT)/route/global_route.guide
@@ -74,7 +75,7 @@ MODES := func shift
 
 export TOP PLATFORM_DIR MACRO_LIST LAYOUT_LIBS SYNC_LIST NETLIST FUNC_SDC LAYOUT_SDC SDC_READ_DIR
 export FLOORPLAN_DB FLOORPLAN_DEF PLACE_DB PLACED_DEF PLACED_NETLIST SCAN_CHAINS
-export FAST_LIBS CTS_DB CTS_DEF GRT_DB GRT_DEF GRT_GUIDES ROUTE_DB ROUTE_DEF
+export FAST_LIBS CTS_DB CTS_DEF CTS_SCAN_CHAINS GRT_DB GRT_DEF GRT_GUIDES ROUTE_DB ROUTE_DEF
 export ECO_DB FINAL_SOURCE_DB FINAL_DB FINAL_DEF FINAL_LEF FINAL_NETLIST
 
 LAYOUT_COMMON := flow/settings.tcl flow/read_libraries.tcl $(MACRO_LIST)
@@ -129,9 +130,9 @@ place: floorplan
 
 cts: place
 	@mkdir -p $(OUT)/cts
-	@CTS_REPORT_DIR=$(OUT)/cts/reports $(call STAMP,cts) --inputs $(PLACE_DB) $(SDC_FILES) $(CORNER_COMMON) \
-	  flow/cts.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" "$(PNR_CTS_ARGS)" \
-	  --outputs $(CTS_DB) $(CTS_DEF) -- \
+	@CTS_REPORT_DIR=$(OUT)/cts/reports $(call STAMP,cts) --inputs $(PLACE_DB) $(SCAN_CHAINS) $(SDC_FILES) $(CORNER_COMMON) \
+	  flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" "$(PNR_CTS_ARGS)" "hold repair $(PNR_HOLD_ARGS)" \
+	  --outputs $(CTS_DB) $(CTS_DEF) $(CTS_SCAN_CHAINS) -- \
 	  $(call STAGE_RUN,flow/cts.tcl,$(LOGS)/cts.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/cts.log
 	@$(PYTHON) scripts/check_vt.py $(CTS_DEF)
@@ -142,7 +143,7 @@ cts: place
 global-route: cts
 	@mkdir -p $(OUT)/route
 	@GRT_REPORT_DIR=$(OUT)/route/global_reports $(call STAMP,global_route) --inputs $(CTS_DB) $(SDC_FILES) $(CORNER_COMMON) \
-	  flow/global_route.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" \
+	  flow/global_route.tcl flow/clock_report.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" "hold repair $(PNR_HOLD_ARGS)" \
 	  --outputs $(GRT_DB) $(GRT_DEF) $(GRT_GUIDES) -- \
 	  $(call STAGE_RUN,flow/global_route.tcl,$(LOGS)/global_route.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/global_route.log
@@ -169,7 +170,7 @@ route: global-route
 eco: route
 	@mkdir -p $(ECO_DIR)
 	@ECO_REPORT_DIR=$(ECO_DIR)/reports $(call STAMP,eco) --inputs $(ROUTE_DB) $(SDC_FILES) $(CORNER_COMMON) flow/eco.tcl \
-	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(ECO_DB) -- \
+	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" "hold repair $(PNR_HOLD_ARGS)" --outputs $(ECO_DB) -- \
 	  $(call STAGE_RUN,flow/eco.tcl,$(LOGS)/eco.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/eco.log
 	@cat $(ECO_DIR)/reports/summary.rpt
@@ -240,7 +241,15 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --placed $(PLACED_DEF) --
   --settings flow/settings.tcl --chains $(SCAN_CHAINS) --sync $(SYNC_LIST) \
   --lef $(CELL_LEFS) $(BUILD)/platform/lef/*.lef
 
+# The same check on the tree stage's layout and chain list, with each leaf's flops together in the chains,
+# and on the final layout
+TREE_FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --placed $(CTS_DEF) --floorplan $(FLOORPLAN_DEF) \
+  --settings flow/settings.tcl --chains $(CTS_SCAN_CHAINS) --sync $(SYNC_LIST) --leaf-order \
+  --lef $(CELL_LEFS) $(BUILD)/platform/lef/*.lef
+FINAL_FLOORPLAN_CHECK = $(subst $(CTS_DEF),$(FINAL_DEF),$(TREE_FLOORPLAN_CHECK))
+
 .PHONY: check-platform check-floorplan check-floorplan-selftest check-layout-selftest
+.PHONY: check-scan-tree check-scan-tree-selftest check-floorplan-final
 
 check-platform: platform
 	$(PYTHON) tests/check_platform.py --list $(MACRO_LIST) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -251,6 +260,15 @@ check-floorplan: place
 
 check-floorplan-selftest: place
 	$(PYTHON) tests/check_floorplan_selftest.py --cases tests/cases/floorplan --work $(OUT)/selftest -- $(FLOORPLAN_CHECK)
+
+check-scan-tree: cts
+	$(TREE_FLOORPLAN_CHECK)
+
+check-scan-tree-selftest: cts
+	$(PYTHON) tests/check_floorplan_selftest.py --cases tests/cases/scan_tree --work $(OUT)/selftest/scan_tree -- $(TREE_FLOORPLAN_CHECK)
+
+check-floorplan-final: final
+	$(FINAL_FLOORPLAN_CHECK)
 
 check-layout-selftest: place
 	@SELFTEST_DIR=$(OUT)/selftest $(call PNR_RUN,tests/layout_checks_selftest.tcl,$(LOGS)/layout_selftest.log) \
@@ -277,8 +295,13 @@ image: place
 	@echo "image: $(PLACED_IMAGE)"
 
 # Worst paths, port groups, clocks and hold cells of each mode at each corner on the final layout,
+# the function-mode hold cells sorted by cause at the fast corner,
 # each in a session with that corner alone, and the endpoints under each timing exception
-.PHONY: closure-report
+.PHONY: closure-report hold-cause-selftest
+
+# The hold-cause classifier on small endpoint reports, good and bad
+hold-cause-selftest:
+	$(PYTHON) tests/hold_cause_selftest.py --work $(OUT)/selftest/hold_cause
 
 CLOSURE_DIR := $(OUT)/closure
 
@@ -305,4 +328,11 @@ closure-report: view-slow view-fast
 	  $(PYTHON) scripts/path_split.py --count 1 $(CLOSURE_DIR)/internal_$${check}_$${mode}_$$corner.rpt || exit 1; \
 	done; done; done
 	@$(PYTHON) scripts/path_split.py --summary $(CLOSURE_DIR)/scan_hold_shift_fast.rpt
+	@VIEW_CORNER=fast REPORT_SPEF=$(FINAL_DIR)/$(TOP)_fast.spef REPORT_DIR=$(CLOSURE_DIR) \
+	  $(call PNR_RUN,flow/hold_cause.tcl,$(LOGS)/hold_cause_fast.log) > /dev/null 2>&1 \
+	  || { tail -5 $(LOGS)/hold_cause_fast.log; exit 1; }
+	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/hold_cause_fast.log
+	@$(PYTHON) scripts/hold_cause.py $(CLOSURE_DIR)/hold_cause_endpoints.rpt > $(CLOSURE_DIR)/hold_cause.rpt \
+	  || { cat $(CLOSURE_DIR)/hold_cause.rpt; exit 1; }
+	@head -14 $(CLOSURE_DIR)/hold_cause.rpt
 	@cat $(CLOSURE_DIR)/ports_*.rpt $(CLOSURE_DIR)/clocks_*.rpt $(CLOSURE_DIR)/hold_cells.rpt

@@ -28,12 +28,12 @@ puts [format "global_route: before repair, setup WNS %.1f ps, TNS %.1f ps, hold 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(PNR_HOLD_ARGS)
 
 # Repair the limits and then hold once more
 # Hold cells can drive long wires past their slew limit, and the sizing that mends them takes hold slack.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(PNR_HOLD_ARGS)
 
 # Repair the limits of the last hold cells
 # Two hold buffers of that last pass drove 0.325 ns against the 0.32 ns limit after extraction.

@@ -72,6 +72,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set macro_clock_pins {clk wclk rclk}
+# Each macro's clock buffer is driven from the branch this many levels above the leaf of its
+# nearest register, with a strong buffer, so that the macro is clocked a little before the
+# registers that write it. Beside the register leaf, the cell store was clocked about 8 ps and the
+# FIFOs about 24 ps after their writers at the fast corner, and the macros' 50 ps hold time took
+# 596 hold cells on the write data at release 1.0.
+set macro_clock_climb {fakeram7_128x64 1 fakeregfile_64x64 2}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree
 set repair_dont_use {SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}

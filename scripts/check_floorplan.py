@@ -120,7 +120,8 @@ def read_def(path):
     nets = {}
     for entry in sections["NETS"]:
         name = unescape(entry.split()[0])
-        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+        connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT)\b", entry)[0]
+        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     return {"die": die, "rows": rows, "site_width": site_width, "components": components, "pins": pins, "nets": nets}
 
 
@@ -434,6 +435,50 @@ def check_chains(design, chains_path, sync_path):
     return faults, summary
 
 
+def check_leaf_order(design, chains_path):
+    """Each clock-tree leaf's flops stand together in the walk of their domain's chains."""
+    chains = collections.defaultdict(list)
+    for line in Path(chains_path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 4:
+            raise Failed(f"{chains_path}: cannot read line '{line}'")
+        chains[int(words[0])].append(unescape(words[3]))
+    faults = []
+    walks = {"clk": [chains[chain] for chain in range(CLK_CHAINS)], "pclk": [chains[CHAIN_COUNT - 1]]}
+    links = crossing = 0
+    wire = 0.0
+    leaves_seen = set()
+    for domain, walk in walks.items():
+        runs = collections.Counter()
+        previous_leaf = None
+        for members in walk:
+            previous = None
+            for inst in members:
+                if inst not in design.components:
+                    raise Failed(f"chain list names {inst}, which the layout lacks")
+                driver = design.driver(design.pin_net.get((inst, "CLK")))
+                if driver is None:
+                    raise Failed(f"{inst} has no driven clock net")
+                leaf = driver[0]
+                leaves_seen.add(leaf)
+                if leaf != previous_leaf:
+                    runs[leaf] += 1
+                if previous is not None:
+                    links += 1
+                    crossing += leaf != previous_leaf
+                    (x0, y0, _), (x1, y1, _) = design.components[previous][1], design.components[inst][1]
+                    wire += abs(x1 - x0) + abs(y1 - y0)
+                previous, previous_leaf = inst, leaf
+        for leaf, count in sorted(runs.items()):
+            if count > 1:
+                faults.append(f"the {domain} flops of leaf {leaf} stand in {count} separate runs of the chains")
+    summary = (f"{len(leaves_seen)} leaves, {crossing} of {links} links across leaves, "
+               f"flop-to-flop scan wire {wire:.0f} um")
+    return faults, summary
+
+
 def check_scan_enable(design):
     faults = []
     start = design.pin_net.get(("PIN", "scan_en"))
@@ -528,6 +573,8 @@ def region_report(design, cells, rows, fifos, banks):
         if cells[master]["class"].startswith("BLOCK"):
             blocked[zone] += width * height
             continue
+        if "SPACER" in cells[master]["class"]:
+            continue
         used[zone] += width * height
         unit = units[name.split(".", 1)[0] if "." in name else "(top)"]
         unit[0] += centre_x
@@ -550,6 +597,8 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings")
     parser.add_argument("--chains", required=True, help="scan chain list")
     parser.add_argument("--sync", required=True, help="synchronizer instances")
+    parser.add_argument("--leaf-order", action="store_true",
+                        help="also check that each clock-tree leaf's flops stand together in the chains")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     args = parser.parse_args()
 
@@ -582,6 +631,9 @@ def main():
         print("check_floorplan: scan chains and enable", flush=True)
         faults, summary = check_chains(design, args.chains, args.sync)
         results.append(("scan chains", faults, summary))
+        if args.leaf_order:
+            faults, summary = check_leaf_order(design, args.chains)
+            results.append(("scan leaf order", faults, summary))
         faults, summary = check_scan_enable(design)
         results.append(("scan enable tree", faults, summary))
 

@@ -64,6 +64,32 @@ def edit_floorplan(text, case):
 
 def edit_chains(text, case):
     lines = text.splitlines()
+    if case["edit"] in ("remove_entry", "swap_entries"):
+        def index_of(chain, position):
+            for index, line in enumerate(lines):
+                if line.split()[:2] == [str(chain), str(position)]:
+                    return index
+            sys.exit(f"selftest: no entry {chain} {position} in the chain list")
+        if case["edit"] == "remove_entry":
+            lines.pop(index_of(case["chain"], case["position"]))
+            renumbered = []
+            position = 0
+            for line in lines:
+                words = line.split()
+                if words[:1] == [str(case["chain"])]:
+                    renumbered.append(f"{words[0]} {position} {words[2]} {words[3]}")
+                    position += 1
+                else:
+                    renumbered.append(line)
+            return "\n".join(renumbered) + "\n"
+        first = index_of(case["chain"], case["first"])
+        second = index_of(case["chain"], case["second"])
+        first_words, second_words = lines[first].split(), lines[second].split()
+        lines[first] = " ".join(first_words[:3] + second_words[3:])
+        lines[second] = " ".join(second_words[:3] + first_words[3:])
+        return "\n".join(lines) + "\n"
+    if case["edit"] != "move_chain_entry":
+        sys.exit(f"selftest: unknown edit {case['edit']}")
     source = next(index for index, line in enumerate(lines) if line.split()[:1] == [str(case["from_chain"])])
     target_positions = [int(line.split()[1]) for line in lines if line.split()[:1] == [str(case["to_chain"])]]
     words = lines.pop(source).split()
