@@ -301,7 +301,10 @@ proc restitch_head_net {chain} {
   error "restitch: scan_in\[$chain\] passes more than 16 buffers"
 }
 
-# Input of the buffer next to the last flop on the way to the scan_out port
+# Pin where the scan_out path of a chain leaves its last flop's logic: the input of the buffer
+# nearest the flop on the part of the path that serves scan_out alone. Placement repair can put
+# the old last flop's functional loads on a buffer of that path, so the walk from the port stops
+# at the first net that has loads besides the path, and the buffers behind it stay with the logic.
 proc restitch_tail_pin {chain} {
   global block restitch_scan_flop
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -312,10 +315,16 @@ proc restitch_tail_pin {chain} {
   set tail NULL
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver NULL
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr loads
       }
+    }
+    if {$tail ne "NULL" && $loads > 1} {
+      return $tail
     }
     if {$driver eq "NULL"} {
       error "restitch: scan_out\[$chain\] has no driver"
