@@ -84,7 +84,10 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set repair_dont_use {SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 # Hold repair may use the delay cells but HB1xp67, which drove macro data pins past their slew limit.
 set hold_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set setup_margin 10
+# Setup repair aims 40 ps past the limit at each stage. With the chains stitched by leaf, a scan
+# input may sit farther from the flop before it, and at a 10 ps aim the lane multipliers, whose
+# launch flops drive such links, came out at +25.4 ps after extraction; at 40 ps, +60.3 ps.
+set setup_margin 40
 set hold_margin 5
 set slew_margin 10
 set cap_margin 10
