@@ -22,7 +22,24 @@ from the clone's root:
 (about 5 minutes, every stage at its fixed thread count), ran the project's
 scripts on the final layout (about 3 minutes), and then the whole sign-off at
 8 jobs (59 minutes). The final DEF of the clone is byte for byte the one of
-run signoff-6, so the release rebuilds from its own checkout.
+run signoff-6, so the release rebuilds from its own checkout. Its checksums,
+for comparing a later rebuild of ``build/clu/final/clu.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checksum
+     - Final DEF of release 1.0
+   * - SHA-256
+     - ``a4ab3d9d418b06bbe132c98678fd8b83dd9760c8d0424076071f022eaaa7554f``
+   * - MD5
+     - ``0f9d941422e2d0366a06f2cc6730d2ae``
+
+They were taken after the release (``sha256sum`` and ``md5sum``) from the
+clone's own build folder, which was kept, and the build of run signoff-6
+gives the same. To rebuild release 1.0, clone the repository, run
+``git checkout 57c6f1d`` and then ``make signoff``, with ``build/`` empty.
+The repository carries no tags, so name the release by its commit.
 
 The project's scripts all passed: scan shift through all 16 chains, the
 four-state reset check, the ring testbench, the floorplan and scan check
