@@ -141,7 +141,7 @@ Placed macros
 -------------
 
 This section is generated. It was written by ``scripts/macro_table.py`` from
-the final layout of run signoff-6, and ``make macro-table`` writes it again
+the final layout of run signoff-7, and ``make macro-table`` writes it again
 from the current final layout. The location is the lower-left corner of the
 placed macro, and the pin side is the die edge that the macro's signal pins
 face after its orientation.

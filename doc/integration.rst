@@ -239,7 +239,7 @@ paired, with the block's own timing of the same layout, and every halo pin
 agreed within 0.4 ps at both corners. The comparison is not repeated by
 ``make wrap-link``.
 
-On the hand-off views of the layout of run signoff-6 (``make wrap-link``)
+On the hand-off views of the layout of run signoff-7 (``make wrap-link``)
 the check gives:
 
 .. list-table::
@@ -251,24 +251,24 @@ the check gives:
      - Wire delay
    * - Setup, slow corner
      - Sector 5 to sector 0
-     - +271.2 ps
+     - +302.1 ps
      - 411.1 ps at most
    * - Setup, slow corner
      - Sector 0 to sector 5
-     - +255.5 ps
-     - 467.3 ps at most
+     - +250.1 ps
+     - 467.6 ps at most
    * - Hold, fast corner
      - Sector 5 to sector 0
-     - +185.1 ps
+     - +179.0 ps
      - 110.9 ps at least
    * - Hold, fast corner
      - Sector 0 to sector 5
-     - +193.5 ps
-     - 131.9 ps at least
+     - +189.9 ps
+     - 132.0 ps at least
 
 The wire delay runs from a transmit pin to its receive pin, with the 5%
 derate, and its longest stays within the 481 ps. The slack is larger than the
-14 ps left of that budget because both blocks take less than their own parts
+13 ps left of that budget because both blocks take less than their own parts
 on these views. Both blocks get ``clk`` at the same time and with no slew
 here, so the chip's clock skew between sector 5 and sector 0, and the clock's
 slew at their pins, come out of these slacks. The block's own sign-off does
@@ -305,16 +305,15 @@ Timing at both corners
 ----------------------
 
 These figures come from ``make closure-report`` on the final layout of run
-signoff-6, with each mode and corner timed in a session of its own on the
-hand-off SPEF of that corner. Run release-1.0 rebuilt the same layout from a
-clean clone of release 1.0 and gave the same tables. The budget is the external delay that the
-block's constraints give a port group. The block's own part is what the
-block uses of the rest of the cycle at SS in ``func``: the period less the
-30 ps setup uncertainty, the budget and the slack. The halo budgets are those
-of section *Halo timing*, and the scan ports take 40% of the ``clk`` period
-(444 ps in ``func``, 4,000 ps in ``shift``). The resets have no budget. They
-are bounded by 1,111 ps (``rst_n``) and 10,000 ps (``presetn``) from the
-port, and have no hold check. All values are in ps.
+signoff-7, the layout of release 1.1, with each mode and corner timed in a
+session of its own on the hand-off SPEF of that corner. The budget is the
+external delay that the block's constraints give a port group. The block's
+own part is what the block uses of the rest of the cycle at SS in ``func``:
+the period less the 30 ps setup uncertainty, the budget and the slack. The
+halo budgets are those of section *Halo timing*, and the scan ports take 40%
+of the ``clk`` period (444 ps in ``func``, 4,000 ps in ``shift``). The resets
+have no budget. They are bounded by 1,111 ps (``rst_n``) and 10,000 ps
+(``presetn``) from the port, and have no hold check. All values are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -327,69 +326,69 @@ port, and have no hold check. All values are in ps.
      - Hold SS / FF (both modes)
    * - Streams ``rx*``
      - 600
-     - 287.6
-     - +193.4 / +355.5
-     - +9,082.4 / +9,244.5
-     - +54.2 / +11.5
+     - 283.8
+     - +197.2 / +359.9
+     - +9,086.2 / +9,248.9
+     - +54.4 / +8.2
    * - Clusters ``cl_*``
      - 450
-     - 275.8
-     - +355.2 / +499.8
-     - +9,244.2 / +9,388.8
-     - +116.4 / +52.6
+     - 272.7
+     - +358.3 / +493.6
+     - +9,247.3 / +9,382.6
+     - +110.9 / +48.5
    * - Halo receive ``halo_*_rx_*``
      - 751
-     - 263.3 of 330
-     - +66.7 / +207.1
-     - +8,955.7 / +9,096.1
-     - +44.9 / +8.6
+     - 282.8 of 330
+     - +47.2 / +201.2
+     - +8,936.2 / +9,090.2
+     - +51.5 / +9.7
    * - Halo transmit ``halo_*_tx_*``
      - 811
-     - 218.4 of 270
-     - +51.6 / +145.3
-     - +8,940.6 / +9,034.3
-     - +58.7 / +31.8
+     - 195.9 of 270
+     - +74.1 / +160.7
+     - +8,963.1 / +9,049.7
+     - +45.9 / +26.3
    * - APB inputs
      - 4,000 (``pclk``)
-     - 877.2
-     - +5,092.8 / +5,557.6
-     - +5,092.8 / +5,557.6
-     - +83.8 / +35.2
+     - 885.8
+     - +5,084.2 / +5,553.9
+     - +5,084.2 / +5,553.9
+     - +84.0 / +35.3
    * - APB outputs
      - 4,000 (``pclk``)
-     - 282.5
-     - +5,687.5 / +5,837.2
-     - +5,680.6 / +5,837.2
-     - +140.0 / +61.8
+     - 283.8
+     - +5,686.2 / +5,836.6
+     - +5,682.1 / +5,836.6
+     - +140.4 / +62.2
    * - Scan inputs
      - 444 / 4,000
-     - 272.5
-     - +364.1 / +516.0
-     - +5,697.5 / +5,849.4
-     - +27.8 / +5.0
+     - 407.0
+     - +229.6 / +440.6
+     - +5,563.0 / +5,774.0
+     - +54.1 / +10.6
    * - Scan outputs
      - 444 / 4,000
-     - 411.5
-     - +225.1 / +434.7
-     - +5,558.5 / +5,768.1
-     - +139.2 / +63.5
+     - 409.1
+     - +227.5 / +419.6
+     - +5,560.9 / +5,753.0
+     - +202.2 / +98.6
    * - ``sector_id``
      - 111
      - under the 1,111 ps crossing bound
-     - +478.8 / +727.3
-     - +478.8 / +727.3
-     - +82.9 / +23.3
+     - +461.2 / +720.1
+     - +461.2 / +720.1
+     - +72.8 / +17.1
    * - ``rst_n``
      - bound 1,111
-     - 100.7 (``func``), 774.2 (``shift``)
-     - +1,010.3 / +1,066.0
-     - +310.6 / +713.3
+     - 101.0 (``func``), 825.6 (``shift``)
+     - +1,010.0 / +1,065.6
+     - +271.5 / +672.9
      - none
    * - ``presetn``
      - bound 10,000
-     - 94.8 (``func``), 319.4 (``shift``)
-     - +9,905.2 / +9,959.1
-     - +5,680.6 / +5,853.1
+     - 94.5 (``func``), 317.9 (``shift``)
+     - +9,905.5 / +9,959.2
+     - +5,682.1 / +5,854.2
      - none
 
 The worst paths between registers and macros inside the block:
@@ -401,22 +400,22 @@ The worst paths between registers and macros inside the block:
      - Worst setup
      - Worst hold
    * - ``func`` SS
-     - +65.6, ``u_cluster_lane0`` multiplier
-     - +24.1, ``u_align_ctrl`` to ``u_seed_finder``
+     - +94.0, ``u_cluster_lane0`` multiplier
+     - +27.3, within ``u_rx_align0``
    * - ``func`` FF
-     - +520.7, FIFO macro to ``u_binner2``
-     - +5.0, ``u_binner1`` to a cell-store macro's write data
+     - +534.6, as at SS
+     - +6.1, live to snapshot energy in ``u_histogram``
    * - ``shift`` SS
-     - +467.4, ``counter_select`` to ``u_counter_sync`` (``pclk`` to
+     - +471.8, ``counter_select`` to ``u_counter_sync`` (``pclk`` to
        ``clk`` bound)
-     - +24.1, as in ``func``
+     - +27.3, as in ``func``
    * - ``shift`` FF
-     - +799.1, as at SS
-     - +5.0, as in ``func``
+     - +798.8, as at SS
+     - +6.1, as in ``func``
 
-The sign-off's own figures for the same layout are setup +62.0 ps at SS and
-hold +2.2 ps at FF, both in ``func``. It extracts the layout itself, and its
-worst setup path is a halo receive path.
+The sign-off's own figures for the same layout (run signoff-7) are
+setup +59.8 ps at SS and hold +4.9 ps at FF, both in ``func``. It extracts
+the layout itself, and its worst setup path is a halo receive path.
 
 The chip's ``clk`` tree must balance the blocks against their insertion
 delay. Measured from the ``clk`` pin through the driving buffer that the
@@ -432,25 +431,25 @@ macros at the following times, and ``pclk`` its own registers:
      - Mean (sign-off)
      - Skew, port skew (sign-off)
    * - ``clk``, SS
-     - 278.8
-     - 389.2
-     - 317.6
-     - 28.2, 19.8
+     - 246.0
+     - 371.6
+     - 319.7
+     - 32.1, 13.8
    * - ``clk``, FF
-     - 161.7
-     - 225.4
-     - 179.8
-     - not given, 10.8
+     - 146.4
+     - 224.2
+     - 180.8
+     - not given, 13.8
    * - ``pclk``, SS
-     - 107.7
-     - 125.7
-     - 120.8
-     - not given, 0.7
+     - 107.6
+     - 125.4
+     - 120.7
+     - not given, 0.6
    * - ``pclk``, FF
      - 56.3
-     - 66.6
+     - 66.4
      - 60.7
-     - not given, 0.8
+     - not given, 0.7
 
 The driving buffer adds about 40 ps at SS and 17 ps at FF to these times.
 The port skew is the spread of the registers at the ports around the mean.
@@ -472,45 +471,45 @@ delay and the slack, and the arrival at an output):
      - View FF
      - Block FF
    * - ``rx0_data[0]`` setup
-     - -137.7
-     - -157.3
-     - -92.5
-     - -105.7
+     - -147.8
+     - -167.5
+     - -98.9
+     - -112.1
    * - ``rx0_data[0]`` hold
-     - 205.8
-     - 257.1
-     - 131.9
-     - 158.5
+     - 218.4
+     - 269.7
+     - 139.3
+     - 166.0
    * - ``halo_s_rx_valid`` setup
-     - -76.4
-     - -121.7
-     - -64.6
-     - -85.9
+     - -102.8
+     - -148.1
+     - -77.4
+     - -98.7
    * - ``halo_n_rx_valid`` setup
-     - -92.6
-     - -136.8
-     - -71.8
-     - -92.6
+     - -114.5
+     - -158.7
+     - -81.7
+     - -102.5
    * - ``cl_data[0]`` clock to output, late
-     - 454.0
-     - 541.3
-     - 242.7
-     - 281.7
+     - 458.1
+     - 545.5
+     - 244.6
+     - 283.8
    * - ``halo_n_tx_valid`` clock to output, late
-     - 436.0
-     - 522.5
-     - 259.4
-     - 299.1
+     - 425.1
+     - 511.1
+     - 253.0
+     - 292.4
    * - ``halo_s_tx_valid`` clock to output, late
-     - 405.8
-     - 490.5
+     - 405.9
+     - 490.6
      - 228.0
-     - 266.7
+     - 266.6
    * - ``apb_rdata[0]`` clock to output, late
-     - 236.2
-     - 321.9
-     - 115.4
-     - 151.5
+     - 238.7
+     - 324.3
+     - 116.4
+     - 152.5
 
 The views leave out the clock pin's driving buffer and the 5% derates, and the
 block's report has both, so the block's values are later by the buffer's delay
@@ -526,7 +525,7 @@ each rail. The chip feeds them at bump sites assumed 50 um apart. The static
 drop limit of 2% of the supply applies to each rail of the block as measured
 on its own pins. The chip's own drop from the bumps to those straps comes on
 top, so the chip must budget the two together within its own limit. The block's
-own static drop is 1.46% on VDD and 1.39% on VSS (run signoff-6), at 95.6 mW
+own static drop is 1.46% on VDD and 1.39% on VSS (run signoff-7), at 95.7 mW
 on the bench's workload. That power counts the macros' typical-only Liberty
 power and the specification's assumed macro power on top of it, so both
 figures are pessimistic estimates.

@@ -390,8 +390,8 @@ Both halo budgets lie within the 390 ps that the neighbour's port delay
 allows, and together they leave 1111 - 30 - 270 - 330 = 481 ps for the wire
 between two sectors. Abutted sectors need almost none of it. The link from
 sector 5 round to sector 0 is not abutted and runs about 1,050 um beside the
-column. With repeaters on M7 its wire takes at most 467 ps at SS (``make
-wrap-link`` on the layout of run signoff-6), and the *Combahee-CLU
+column. With repeaters on M7 its wire takes at most 468 ps at SS (``make
+wrap-link`` on the layout of run signoff-7), and the *Combahee-CLU
 integration notes* give its route and timing.
 
 Drivers and loads

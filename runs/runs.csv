@@ -28,3 +28,7 @@ route-8,commit 79f3cc9 (port buffers kept from repair),routed and extracted in f
 signoff-5,commit 79f3cc9 (route-8),whole sign-off of the routed layout,42.6,0.0,6.3,none,0,11345.6,69936,57.0,runs/signoff-5.rst
 signoff-6,commit bbef6e5 (die 1.6 to 1 at 52%),whole sign-off of the routed layout,62.0,0.0,2.2,none,0,11328.6,69549,56.9,runs/signoff-6.rst
 release-1.0,commit 57c6f1d (release 1.0) from a clean clone,make signoff then signoff --release,62.0,0.0,2.2,none,0,11328.6,69549,56.9,runs/release-1.0.rst
+leaf-1,working tree before 315cbcf (chains stitched by leaf after the tree),tree stage to final; closure report,41.0,0.0,3.8,not recorded,0,10895.8,64151,not recorded,runs/signoff-7.rst
+leaf-2,commit 315cbcf (2-opt leaf paths; macro clocks higher; hold repair on misses only),tree stage to final; closure report; sign-off slack alone,60.3,0.0,3.8,not recorded,0,10667.9,60798,not recorded,runs/signoff-7.rst
+leaf-3,commit 50035ca (scan-out path fix after the equivalence failure of leaf-2),tree stage to final; closure report,25.4,0.0,6.6,not recorded,0,10648.8,60677,not recorded,runs/signoff-7.rst
+signoff-7,commit b04f02b (setup repair aimed at 40 ps),whole sign-off of the routed layout,59.8,0.0,4.9,3 gcells over by one track before detailed routing,0,10637.2,60512,54.8,runs/signoff-7.rst

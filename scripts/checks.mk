@@ -110,7 +110,7 @@ handoff-check-selftest: handoff-views
 	  --work $(VIEWS_OUT)/selftest -- $(VIEW_CHECK)
 
 # Placed macros of the final layout as a section of the bank map, printed for the document
-MACRO_TABLE_RUN ?= signoff-6
+MACRO_TABLE_RUN ?= signoff-7
 
 macro-table:
 	@$(PYTHON) scripts/macro_table.py --def $(FINAL_DEF) --macro-list $(MACRO_LIST) --run $(MACRO_TABLE_RUN)

@@ -12,7 +12,7 @@ store is rebanked onto 128x64 macros (see the *Cell-store bank map*).
 
 ![Routed layout of clu](doc/images/clu_routed.png)
 
-The picture shows the routed block of run signoff-6: the four realignment
+The picture shows the routed block of run signoff-7: the four realignment
 buffers on the west edge, the binner and histogram band, the cell store as
 four columns of four macros with their pins facing east, and the cluster
 lanes and record buffer towards the east edge. The halo pins are the two
@@ -21,14 +21,20 @@ the sector above joins to it.
 
 ## Status
 
-Release 1.0 is commit `57c6f1d` (tag `v1.0`). From a clean clone of that
-commit, `make signoff` and then `signoff run signoff/clu.toml --release` both
-ended in SIGNOFF PASS (29 checks passed, 5 not applicable), with the die-area
-goal and the record check (run release-1.0). The project's own scripts pass
-on the same layout. The figures below come from that run, which gave the same
-layout and the same figures as run signoff-6, the whole sign-off of commit
-`bbef6e5` that recorded them. Later commits change only documents and run
-records. To rebuild 1.0, check out `v1.0` and run `make signoff`.
+Release 1.1 is the layout built at commit `b04f02b`. It recovers the
+hold-repair area of release 1.0 at its cause: the tree stage stitches the
+scan chains again along the clock tree, the macros are clocked from higher
+branches of the tree, and hold repair pads only the ends that miss its
+margin. The function, RTL, die, pins, macro placement, power grid and
+constraints are those of release 1.0. The whole sign-off of that layout (run
+signoff-7) ended in SIGNOFF PASS (28 checks passed, 6 not applicable), with the die-area goal, and the project's own scripts pass on
+the same layout. The figures below come from that run and that layout; later
+commits change only documents and run records.
+
+Release 1.0 is commit `57c6f1d` (run release-1.0). To rebuild it, clone the
+repository, run `git checkout 57c6f1d`, and run `make signoff` with `build/`
+empty; its final DEF has the SHA-256 that run release-1.0 gives. The
+repository carries no tags, so each release is named by its commit.
 
 The RTL was frozen at commit `6a31380`. One change has been made since, for
 design-review finding R13 (commit `0485364`): inside a sector the seed test
@@ -48,68 +54,80 @@ the block's hand-off views.
 
 ## Targets and results
 
-Figures come from run release-1.0 (commit `57c6f1d`, the same figures as run
-signoff-6 of commit `bbef6e5`, named in the table), from the project's own
-scripts on the same layout (`make signoff-scripts`, with
-`make closure-report`), and from the runs named in the last column. The run
-record *Run signoff-6* has the worst paths, the exceptions and the hold
-cells, and *Run release-1.0* the release.
+Figures come from run signoff-7 (the whole sign-off of the layout built at
+commit `b04f02b`, named in the table), from the project's own scripts on the
+same layout (`make signoff-scripts`, with `make closure-report`), and from the
+runs named in the last column. The run record *Run signoff-7* sets each
+figure beside release 1.0's and sorts the hold cells by cause; *Run
+signoff-6* and *Run release-1.0* hold release 1.0's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup in `func` | 1.111 ns at SS 0.63 V 100 C, 30 ps uncertainty, 5% derates | +62.0 ps at SS, +164.4 ps at FF | signoff-6 |
-| Hold in `func` | 8 ps uncertainty | +25.1 ps at SS, +2.2 ps at FF | signoff-6 |
-| Scan shift, setup in `shift` | 100 MHz | +320.1 ps at SS, +718.6 ps at FF, 16 chains flushed | signoff-6, `make scan-sim` |
-| Hold in `shift` | 8 ps uncertainty | +25.1 ps at SS, +2.2 ps at FF | signoff-6 |
-| Hold cells | none specified | 9,665: 6,105 on scan inputs (`shift`), 3,436 on other pins (`func`), 124 on both | `make closure-report` on the signoff-6 layout |
-| APB | 100 MHz, asynchronous | timed in both modes, crossings bounded and listed | signoff-6 |
-| Port delays | streams 600 ps in, clusters 450 ps out, halo 390 ps each way, APB 40% | met; the halo ports within tighter bounds of 270 ps (transmit) and 330 ps (receive) | signoff-6 |
-| Event throughput | one event per 384 cycles | 384 cycles | signoff-6 (`bench_event_cycles`) |
-| Event latency | fixed, at most 448 cycles | 448 at the reset value, 227 at the least | signoff-6, `test=config` |
+| Core clock, setup in `func` | 1.111 ns at SS 0.63 V 100 C, 30 ps uncertainty, 5% derates | +59.8 ps at SS, +169.3 ps at FF (release 1.0: +62.0, +164.4) | signoff-7 |
+| Hold in `func` | 8 ps uncertainty | +27.7 ps at SS, +4.9 ps at FF (release 1.0: +25.1, +2.2) | signoff-7 |
+| Scan shift, setup in `shift` | 100 MHz | +286.4 ps at SS, +685.8 ps at FF, 16 chains flushed | signoff-7, `make scan-sim` |
+| Hold in `shift` | 8 ps uncertainty | +27.7 ps at SS, +4.9 ps at FF | signoff-7 |
+| Scan chains | 16, balanced, one clock each | 15 `clk` chains of 1,117 or 1,118 flops and one `pclk` chain of 129, stitched along the clock tree: 1,025 of 16,869 links leave a leaf (11,959 at release 1.0) | `make check-floorplan-final` |
+| Hold cells | none specified | 624: 3 on scan inputs (`shift`), 621 on other pins (`func`), none on both (release 1.0: 9,665, of them 6,105, 3,436 and 124) | `make closure-report` on the signoff-7 layout |
+| APB | 100 MHz, asynchronous | timed in both modes, crossings bounded and listed | signoff-7 |
+| Port delays | streams 600 ps in, clusters 450 ps out, halo 390 ps each way, APB 40% | met; the halo ports within tighter bounds of 270 ps (transmit) and 330 ps (receive) | signoff-7 |
+| Event throughput | one event per 384 cycles | 384 cycles | signoff-7 (`bench_event_cycles`) |
+| Event latency | fixed, at most 448 cycles | 448 at the reset value, 227 at the least | signoff-7, `test=config` |
 | Halo round trip | at most 5 cycles | 4 cycles, with no register on any sector-to-sector link | `make ring`, `make wrap-link` |
-| Sector 5 to sector 0 link | one cycle | setup +255.5 ps (SS), hold +185.1 ps (FF), on the specified route | `make wrap-link` on the views of signoff-6 |
-| Size | about 50,000 instances | 53,889 synthesized cells, 69,549 placed with taps and repair (no depth from 16 to 28 reaches 50,000) | signoff-6, runs table |
-| Outline | 52% at the start, east-west 1.6 times north-south, die at most 32,900 um2 | 51.9% at the start, die 228.960 x 143.100 um (1.600), 32,764 um2; 56.9% routed | signoff-6, `make check-floorplan` |
-| SLVT share | at most 25% of instances | 3.2% after global routing | `make check-vt` stage report |
-| Static IR drop | at most 2% per rail | 1.46% VDD, 1.39% VSS (pessimistic estimate, below) | signoff-6 |
-| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (M1 holds pins and rails) | signoff-6 (`routing`) |
-| Clock tree | skew and insertion measured at both corners | mean arrival 317.6 ps at SS and 179.8 ps at FF, registers reached between 278.8 and 389.2 ps at SS and 161.7 and 225.4 ps at FF; skew 28.2 ps, port skew 19.8 ps (SS) and 10.8 ps (FF), clock slew 37.7 ps | signoff-6, `make closure-report` |
-| Power | workload at 900 MHz | 95.6 mW (pessimistic estimate, below) | signoff-6 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, 0 opens and shorts | signoff-6 |
+| Sector 5 to sector 0 link | one cycle | setup +250.1 ps (SS), hold +179.0 ps (FF), on the specified route | `make wrap-link` on the views of signoff-7 |
+| Size | about 50,000 instances | 53,889 synthesized cells, 60,512 placed with taps, tree and repair (69,549 at release 1.0; no depth from 16 to 28 reaches 50,000) | signoff-7, runs table |
+| Outline | 52% at the start, east-west 1.6 times north-south, die at most 32,900 um2 | 51.9% at the start, die 228.960 x 143.100 um (1.600), 32,764 um2; cell area 10,637 um2, 54.8% routed (56.9% at release 1.0) | signoff-7, `make check-floorplan` |
+| Wire | none specified | 526,329 um routed, of it 49,292 um between consecutive scan flops (release 1.0: 505,130 and 30,954 um) | signoff-7, `make check-floorplan-final` |
+| SLVT share | at most 25% of instances | 5.9% after global routing | `make check-vt` stage report |
+| Static IR drop | at most 2% per rail | 1.46% VDD, 1.39% VSS (pessimistic estimate, below) | signoff-7 |
+| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (M1 holds pins and rails) | signoff-7 (`routing`) |
+| Clock tree | skew and insertion measured at both corners | mean arrival 319.7 ps at SS and 180.8 ps at FF, registers and macros reached between 246.0 and 371.6 ps at SS and 146.4 and 224.2 ps at FF; skew 32.1 ps, port skew 13.8 ps (SS) and 13.8 ps (FF), clock slew 37.9 ps | signoff-7, `make closure-report` |
+| Power | workload at 900 MHz | 95.7 mW (pessimistic estimate, below; release 1.0: 95.6 mW) | signoff-7 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, 0 opens and shorts | signoff-7 |
 | Withdrawn macro shape | none in the built macro list | none, and a reference to it fails to link | `make check-platform` |
-| Verification | bench, coverage, mutants | 12 runs pass, 100% of lines and branches, 96.7% and 100% of mutants caught (one survivor, proved unreachable) | signoff-6, `make owner-depth` |
+| Verification | bench, coverage, mutants | 12 runs pass, 100% of lines and branches, 96.7% and 100% of mutants caught (one survivor, proved unreachable) | signoff-7, `make owner-depth` |
 
 The macros have typical-only views and no layout, so timing through them,
-their power and the IR drop are estimates. The power of 95.6 mW is the bench's
-`test=workload` run at the typical corner: internal 64.2 mW, switching
-3.6 mW and leakage 2.6 mW from Liberty, with 3.3 mW in the clock tree and
-clock gates, plus 25.2 mW that the sign-off adds for the macros (the
+their power and the IR drop are estimates. The power of 95.7 mW is the bench's
+`test=workload` run at the typical corner: internal 64.3 mW, switching
+3.6 mW and leakage 2.7 mW from Liberty. By part, the logic takes 6.2 mW
+(4.5 sequential, 1.7 combinational), the clock tree and clock gates 3.4 mW and
+the macros 86.1 mW, of which 25.2 mW is what the sign-off adds for them (the
 specification's assumed 1.2 mW for each `fakeram7_128x64` and 1.5 mW for each
-`fakeregfile_64x64`). The sign-off adds those figures on top of the macros'
-own typical-only Liberty power (60.9 mW), so the macros' 86.1 mW, the total
-and the IR drop computed from it are pessimistic estimates.
+`fakeregfile_64x64`) on top of their own typical-only Liberty power. So the
+macros' figure, the total and the IR drop computed from it are pessimistic
+estimates. Release 1.1 recovered the hold cells' area, not their power: the
+scan links' cells toggle only in shift, and the longer scan links and the
+setup repair's faster cells took back the rest (*Run signoff-7*).
 
 ## Open items and known weaknesses
 
-These stand open at release 1.0.
+These stand open at release 1.1.
 
 * One mutant survives: a comparison of list entry 13 with the first seed in
   the owner test. `make owner-depth` proves that no input reaches it: it walks
   every set of non-touching seeds that can stand between the first seed and
   an entry that shares a bin with it, and the deepest such entry is 9.
-* Hold at the fast corner has 2.2 ps to spare, at the write data of a
-  cell-store macro, whose 50 ps hold time comes from a typical-only view.
-* 6,105 hold cells pad scan links that cross between leaves of the clock
-  tree, because the chains are stitched before the tree is built. Only 914 of
-  those links would miss hold without them. Stitching by leaf after the tree
-  would recover most of that area and leakage.
+* Hold at the fast corner has 4.9 ps to spare, on the `u_histogram` copies
+  from the live to the snapshot registers between two gated clocks.
+* Of the 621 hold cells in `func`, 171 pad ends that meet hold without them
+  on the extracted layout. They come from repair in the tree stage, on
+  placement estimates. 61 pad macro write data against the macros' 50 ps
+  hold time, from a typical-only view, and 193 the halo and stream inputs
+  against their 0 ps least input delay, as planned.
+* The chains stitched by leaf cost wire: 49,292 um between consecutive scan
+  flops against 30,954 um, and 21,000 um more routed wire in all. Power did
+  not fall with the hold cells (95.7 mW against 95.6 mW).
+* The first flop of a chain now lies where the tree walk starts, not beside
+  its `scan_in` port, so the scan inputs use 407 ps of the cycle inside the
+  block in `func` (272 ps at release 1.0), within their 40% budget.
 * No seed-list depth from 16 to 28 reaches the planned 50,000 instances. The
-  block is built at depth 16, the nearest, and comes to about 70,000 placed
+  block is built at depth 16, the nearest, and comes to 60,512 placed
   instances with taps, clock tree and hold cells.
 * Counter saturation is tested on the RTL only (`make saturation` deposits
   the counters through the hierarchy), not on the netlists. Scan capture is
   not simulated, and the scan shift simulation runs without timing.
-* The sign-off's `rtl` check rests 36 of 52,672 compare points (the lanes'
+* The sign-off's `rtl` check rests 37 of 52,672 compare points (the lanes'
   multiplier products) on random cycles rather than a proof.
 * `make wrap-link` times the route that the integration notes specify, with
   the platform's wire values and a coupling estimate, not the chip's routed
@@ -129,14 +147,16 @@ These stand open at release 1.0.
 make ci
 ```
 
-It synthesizes and places the block, runs the project's layout checks, the
-scan shift and four-state reset simulations and the equivalence check, the
+It synthesizes and places the block and builds its clock tree, runs the
+project's layout checks (with the leaf-order check of the tree stage's scan
+chains and its self-test), the scan shift and four-state reset simulations,
+the equivalence check and the hold-cause classifier's self-test, the
 model's self-test, the bench and the ring testbench, the counter saturation
 bench and the counter checks' self-test, the owner-test depth proof with its
 self-test, the configuration-transfer testbench with its self-test, the
 sign-off command's function checks (lock, design, bench, coverage, mutants)
-and its early constraint check on the placed design. It took 18 minutes on a
-clean clone of commit `e9db8e5` on this machine.
+and its early constraint check on the placed design. It took 17 minutes on a
+clean clone of commit `b04f02b` on this machine, beside a sign-off run.
 
 `make signoff` builds the block from the checkout to GDS and its hand-off
 views (`make handoff`: GDS, LEF, Liberty at the slow and fast corners,
