@@ -243,8 +243,8 @@ on the hand-off SPEF):
 
 * ``func`` setup at SS, +47.2 ps: ``halo_n_rx_energy[0]`` into
   ``u_halo.north_rx_energy[0]``. The halo receive paths carry the delay
-  cells that the 0 ps least input delay needs at FF. The sign-off times the
-  same paths with its own extraction at +59.8 ps, on a lane multiplier.
+  cells that the 0 ps least input delay needs at FF. The sign-off's worst
+  setup path is the same one, at +59.8 ps on its own extraction.
 * The worst path between registers at SS is a lane multiplier,
   ``u_cluster_lane0.input_rz[6]`` to ``product_rz_high[19]``, at +94.0 ps
   (+65.6 ps at release 1.0).
