@@ -1,5 +1,9 @@
 include = "signoff/clu.limits.toml"
 design = "design.json"
+# The timing audit of the flat block runs in one thread: 40 minutes on release 1.0's layout,
+# 49 to 54 on release 1.1's, and one release run of 1.1 stopped at the 60-minute time-out.
+# Twice the time-outs leave room for that.
+patience = 2
 
 [files]
 synth = "build/clu/synth/clu.v"
