@@ -21,19 +21,28 @@ the sector above joins to it.
 
 ## Status
 
-Release 1.1 is the layout built at commit `b04f02b`. It recovers the
+Release 1.1 is to be commit `8c522e2`, once its release run ends in SIGNOFF
+PASS; that run had not ended when this was written. It recovers the
 hold-repair area of release 1.0 at its cause: the tree stage stitches the
 scan chains again along the clock tree, the macros are clocked from higher
 branches of the tree, and hold repair pads only the ends that miss its
 margin. The function, RTL, die, pins, macro placement, power grid and
-constraints are those of release 1.0. The whole sign-off of that layout (run
-signoff-7) ended in SIGNOFF PASS (28 checks passed, 6 not applicable), with the die-area goal, and the project's own scripts pass on
-the same layout. The figures below come from that run and that layout; later
-commits change only documents and run records.
+constraints are those of release 1.0.
+
+The whole sign-off of the layout built at commit `b04f02b` (run signoff-7)
+ended in SIGNOFF PASS (28 checks passed, 6 not applicable), with the
+die-area goal, and the project's own scripts pass on the same layout. The
+figures below come from that run and that layout. The first release
+candidate, `d2d588d`, passed `make signoff` from a clean clone, rebuilding
+that layout's final DEF byte for byte, but its `signoff run --release`
+failed: the sign-off's one-thread timing audit reached its 60-minute
+time-out, so four checks could not run. `8c522e2` adds `patience = 2` to the
+sign-off configuration, which doubles the time-outs (run release-1.1).
 
 Release 1.0 is commit `57c6f1d` (run release-1.0). To rebuild it, clone the
 repository, run `git checkout 57c6f1d`, and run `make signoff` with `build/`
-empty; its final DEF has the SHA-256 that run release-1.0 gives. The
+empty; its final DEF has SHA-256
+`a4ab3d9d418b06bbe132c98678fd8b83dd9760c8d0424076071f022eaaa7554f`. The
 repository carries no tags, so each release is named by its commit.
 
 The RTL was frozen at commit `6a31380`. One change has been made since, for
