@@ -28,8 +28,8 @@ empty ``build/`` folder, and two commands in turn from the clone's root.
        missed the 4 figures they give; 24 checks passed
    * - ``8c522e2``
      - ``make signoff``
-     - running when this record was written
-     - not known yet
+     - 89 min (5,340 s)
+     - SIGNOFF PASS: 29 checks passed, 5 not applicable
    * - ``8c522e2``
      - ``signoff run signoff/clu.toml --release --out build/signoff/release``
      - to follow
@@ -37,7 +37,8 @@ empty ``build/`` folder, and two commands in turn from the clone's root.
 
 The audit times every constraint of the flat block at SS in ``func`` in one
 thread. It took 40 minutes in release 1.0's release run, 49 minutes in run
-signoff-7 and 54 minutes in the ``make signoff`` of ``d2d588d``; in the
+signoff-7, 54 minutes in the ``make signoff`` of ``d2d588d`` and 59 minutes
+in that of ``8c522e2``; in the
 release run of ``d2d588d`` it had written about three quarters of its table
 when the time-out stopped it. No other run was on the machine for its last
 45 minutes. The time-out is the sign-off's own, and ``patience`` in the
@@ -100,7 +101,14 @@ Report lines
 
 ``make signoff`` of ``8c522e2``::
 
-   (not finished when this record was written)
+   PASS  slack        42 of 42 items passed, 1132 s
+   PASS  power        4 of 4 items passed, 1492 s
+   PASS  ir           2 of 2 items passed, 1938 s
+   PASS  drc          3 of 3 items passed, 2385 s
+   PASS  mutants      2 of 2 items passed, 2456 s
+   PASS  clocks       16 of 16 items passed, 4672 s
+   figures: ... cell_area_um2=10637 wire_length_um=5.2633e+05 power_mw=95.675 period_ns=1.111 setup_slack_ns=0.059848 hold_slack_ns=0.004876 ...
+   SIGNOFF PASS clu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff run --release`` of ``8c522e2``::
 
