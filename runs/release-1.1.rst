@@ -1,7 +1,7 @@
 Run release-1.1: release of the block
 =====================================
 
-Release 1.1 is to be commit ``8c522e2``, once both its runs pass. It has the layout of run signoff-7 (commit
+Release 1.1 is commit ``8c522e2``. It has the layout of run signoff-7 (commit
 ``b04f02b``) and differs from the first release candidate, ``d2d588d``, in
 documents, run records and one line of the sign-off configuration:
 ``patience = 2``, which doubles the sign-off tools' time-outs.
@@ -32,8 +32,8 @@ empty ``build/`` folder, and two commands in turn from the clone's root.
      - SIGNOFF PASS: 29 checks passed, 5 not applicable
    * - ``8c522e2``
      - ``signoff run signoff/clu.toml --release --out build/signoff/release``
-     - to follow
-     - not known yet
+     - 72 min (4,293 s)
+     - SIGNOFF PASS with the release bars: 29 checks passed, 5 not applicable
 
 The audit times every constraint of the flat block at SS in ``func`` in one
 thread. It took 40 minutes in release 1.0's release run, 49 minutes in run
@@ -112,7 +112,16 @@ Report lines
 
 ``signoff run --release`` of ``8c522e2``::
 
-   (not run yet when this record was written)
+   PASS  mutants      2 of 2 items passed, 572 s
+   PASS  slack        42 of 42 items passed, 812 s
+   PASS  drc          3 of 3 items passed, 1127 s
+   PASS  power        4 of 4 items passed, 1186 s
+   PASS  ir           2 of 2 items passed, 1400 s
+   PASS  clocks       16 of 16 items passed, 4270 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... setup_slack_ns=0.059848 hold_slack_ns=0.004876 ... power_mw=95.675 ...
+   SIGNOFF PASS clu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's scripts, in the clone of ``d2d588d``::
 

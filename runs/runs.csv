@@ -33,3 +33,4 @@ leaf-2,commit 315cbcf (2-opt leaf paths; macro clocks higher; hold repair on mis
 leaf-3,commit 50035ca (scan-out path fix after the equivalence failure of leaf-2),tree stage to final; closure report,25.4,0.0,6.6,not recorded,0,10648.8,60677,not recorded,runs/signoff-7.rst
 signoff-7,commit b04f02b (setup repair aimed at 40 ps),whole sign-off of the routed layout,59.8,0.0,4.9,3 gcells over by one track before detailed routing,0,10637.2,60512,54.8,runs/signoff-7.rst
 release-1.1a,commit d2d588d (first release candidate) from a clean clone,make signoff then signoff --release; the release run stopped at the timing audit's 60-minute time-out,59.8,0.0,4.9,3 gcells over by one track before detailed routing,0,10637.2,60512,54.8,runs/release-1.1.rst
+release-1.1,commit 8c522e2 (release 1.1) from a clean clone,make signoff then signoff --release,59.8,0.0,4.9,3 gcells over by one track before detailed routing,0,10637.2,60512,54.8,runs/release-1.1.rst

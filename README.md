@@ -21,23 +21,24 @@ the sector above joins to it.
 
 ## Status
 
-Release 1.1 is to be commit `8c522e2`, once its release run ends in SIGNOFF
-PASS; that run had not ended when this was written. It recovers the
-hold-repair area of release 1.0 at its cause: the tree stage stitches the
-scan chains again along the clock tree, the macros are clocked from higher
-branches of the tree, and hold repair pads only the ends that miss its
-margin. The function, RTL, die, pins, macro placement, power grid and
-constraints are those of release 1.0.
-
-The whole sign-off of the layout built at commit `b04f02b` (run signoff-7)
-ended in SIGNOFF PASS (28 checks passed, 6 not applicable), with the
-die-area goal, and the project's own scripts pass on the same layout. The
-figures below come from that run and that layout. The first release
-candidate, `d2d588d`, passed `make signoff` from a clean clone, rebuilding
-that layout's final DEF byte for byte, but its `signoff run --release`
-failed: the sign-off's one-thread timing audit reached its 60-minute
-time-out, so four checks could not run. `8c522e2` adds `patience = 2` to the
-sign-off configuration, which doubles the time-outs (run release-1.1).
+Release 1.1 is commit `8c522e2`. It recovers the hold-repair area of release
+1.0 at its cause: the tree stage stitches the scan chains again along the
+clock tree, the macros are clocked from higher branches of the tree, and hold
+repair pads only the ends that miss its margin. The function, RTL, die, pins,
+macro placement, power grid and constraints are those of release 1.0. From a
+clean clone of that commit, `make signoff` and then
+`signoff run signoff/clu.toml --release` both ended in SIGNOFF PASS (run
+release-1.1), and the project's own scripts pass on the same layout. The
+layout is that of run signoff-7, the whole sign-off of commit `b04f02b` that
+recorded the figures below; the clone rebuilt its final DEF byte for byte
+(SHA-256 `5af23f47836bb6ca385499b1fbc186dc72603979a4f5a51cb283efc4db862d43`).
+To rebuild 1.1, clone the repository, run `git checkout 8c522e2`, and run
+`make signoff` with `build/` empty. The first release candidate, `d2d588d`,
+failed its release run when the sign-off's one-thread timing audit reached
+its 60-minute time-out. `8c522e2` adds `patience = 2` to the sign-off
+configuration, which doubles the time-outs; its other changes since are
+documents, run records, pictures and the run name that `make macro-table`
+writes. Later commits change only documents and run records.
 
 Release 1.0 is commit `57c6f1d` (run release-1.0). To rebuild it, clone the
 repository, run `git checkout 57c6f1d`, and run `make signoff` with `build/`
