@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include tb/tb.mk
 include scripts/checks.mk
+include eco/eco1/eco1.mk
 
 .DEFAULT_GOAL := help
 
