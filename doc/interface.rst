@@ -5,8 +5,9 @@ The block is the stage-2 cluster builder of one 60-degree phi sector. It takes
 an event as four stage-1 streams, sorts its trigger cells into 256 bins, finds
 seeds, agrees boundary seeds with the two neighbouring sectors over the halo,
 and sends one 128-bit cluster record per seed at a fixed latency. This page
-gives everything that is seen at the ports and in the registers. All times are
-in cycles of ``clk`` unless a unit is given.
+gives everything that is seen at the ports and in the registers of revision 1
+of the block, and *Revisions* lists where revision 0 differs. All times are in
+cycles of ``clk`` unless a unit is given.
 
 Cycle convention
 ----------------
@@ -83,7 +84,7 @@ Ports
      - out
      - 128
      - ``clk``
-     - Cluster record, zero when ``cl_valid`` is 0
+     - Cluster record
    * - ``halo_n_tx_*``
      - out
      - 26
@@ -346,12 +347,19 @@ Cluster record
    * - 125
      - Truncated
      - 1
-   * - 127:126
+   * - 126
+     - Boundary
+     - 1
+   * - 127
      - Zero
-     - 2
+     - 1
 
 No sum can overflow its field: 36 cells of energy 65535 and positions of 255
 need 22 and 30 bits.
+
+The boundary bit is 1 in a record whose seed column is 0 or 15 and 0 in every
+other record. The stage after the block merges the clusters that a sector
+boundary splits, and it selects its candidates by this bit alone.
 
 Output timing
 -------------
@@ -359,8 +367,9 @@ Output timing
 An event with *n* listed seeds sends *n* records, one per cycle in list
 order, with ``cl_valid`` 1 in cycles T + L - *n* + 1 to T + L, where L is the
 event's latency setting. An event with no seed sends nothing. ``cl_valid``
-is 0 in every other cycle and ``cl_data`` is then 0. Records of the next
-event never leave before the last record of the current one.
+is 0 in every other cycle, and every bit of ``cl_data`` is then 0, the
+boundary bit included. Records of the next event never leave before the last
+record of the current one.
 
 Events can be taken back to back, one every 384 cycles.
 
@@ -426,7 +435,8 @@ changes nothing and reads 0.
      - ``ID``
      - R
      - 
-     - 7:0 ``SEED_DEPTH``, 17:8 ``LATENCY_MIN``, 26:24 ``sector_id``
+     - 7:0 ``SEED_DEPTH``, 17:8 ``LATENCY_MIN``, 26:24 ``sector_id``,
+       31:28 revision of the block
    * - 0x004
      - ``CELL_THRESHOLD``
      - RW
@@ -632,3 +642,23 @@ input delayed by the chain length and inverted once per flop whose output
 is the inverted one. The synchronizer and reset-synchronizer stages are not
 scanned. Hold ``rst_n`` and ``presetn`` high while the chains shift, because
 ``test_mode`` passes both resets straight to the registers.
+
+Revisions
+---------
+
+Revision 0 is release 1.1 of the block. Revision 1 is release 1.1 with ECO 1,
+which adds the boundary bit and the revision field of ``ID``. Everything else
+on this page holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID`` bits 31:28
+     - ``cl_data`` bit 126
+   * - 0
+     - 0
+     - 0 in every cycle
+   * - 1
+     - 1
+     - Boundary bit, as given under *Cluster record*
