@@ -5,7 +5,7 @@ ECO1_OUT := $(BUILD)/$(TOP)_eco1
 ECO1_SRC := $(ECO1_OUT)/src
 ECO1_PATCHES := $(sort $(wildcard $(ECO1)/*.patch))
 
-.PHONY: eco1-src eco1-vectors eco1-model-test eco1-bench
+.PHONY: eco1-src eco1-vectors eco1-model-test eco1-bench eco1-cross eco1-cross-selftest
 
 # Copy the frozen sources and apply the change to the copy
 eco1-src:
@@ -57,3 +57,54 @@ eco1-bench: eco1-src
 	done; \
 	echo "eco1-bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The patched bench must fail on the frozen RTL at bit 126 and at the ID read, and the frozen
+# bench on the patched RTL at bit 126. Both use a run with boundary records in both edge columns.
+ECO1_CROSS_RUN ?= test=halo_s0
+PATCHED_BENCH_FIELDS := --expect boundary --expect revision
+FROZEN_BENCH_FIELDS := --expect boundary --allow revision
+FIELDS = $(PYTHON) $(ECO1)/failing_fields.py
+
+# Keep the simulator running after $error, which stops it by default, so that a run shows every
+# field that fails; the bench itself stops at its twentieth failure
+ECO1_CROSS_PLUSARGS ?= +verilator+error+limit+1000
+
+define ECO1_CROSS_LISTS
+@mkdir -p $(ECO1_CROSS)
+@printf '%s\n' $(ECO1_MODELS) $(TB_RTL) $(ECO1_SRC)/tb/clu_tb.sv >$(ECO1_CROSS)/patched_bench.f
+@printf '%s\n' $(TB_MODELS) $(ECO1_RTL) tb/clu_tb.sv >$(ECO1_CROSS)/frozen_bench.f
+endef
+
+eco1-cross: eco1-src
+	$(ECO1_CROSS_LISTS)
+	@echo "eco1-cross: patched bench on the frozen RTL, $(ECO1_CROSS_RUN)"; \
+	$(call ECO1_RUN,$(ECO1_CROSS)/patched_bench.f,$(ECO1_CROSS)/patched_bench,$(ECO1_CROSS_RUN),$(ECO1_CROSS)/patched_bench.log,$(ECO1_CROSS_PLUSARGS)); \
+	$(FIELDS) $(ECO1_CROSS)/patched_bench.log $(PATCHED_BENCH_FIELDS); first=$$?; \
+	echo "eco1-cross: frozen bench on the patched RTL, $(ECO1_CROSS_RUN)"; \
+	$(call ECO1_RUN,$(ECO1_CROSS)/frozen_bench.f,$(ECO1_CROSS)/frozen_bench,$(ECO1_CROSS_RUN),$(ECO1_CROSS)/frozen_bench.log,$(ECO1_CROSS_PLUSARGS)); \
+	$(FIELDS) $(ECO1_CROSS)/frozen_bench.log $(FROZEN_BENCH_FIELDS); second=$$?; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ] && echo "eco1-cross: 2 passed, 0 failed" \
+	  || { echo "eco1-cross: a bench did not fail at its expected field"; exit 1; }
+
+# The field check must refuse both benches of eco1-cross when they read the other revision's
+# vectors: the patched bench on the frozen RTL then fails only at its checks of the vectors, and
+# the frozen bench on the patched RTL passes
+eco1-cross-selftest: eco1-src
+	$(ECO1_CROSS_LISTS)
+	@missed=0; \
+	log=$(ECO1_CROSS)/selftest_patched_bench.log; \
+	$(call ECO1_RUN,$(ECO1_CROSS)/patched_bench.f,$(ECO1_CROSS)/patched_bench,$(ECO1_CROSS_RUN),$$log,+cases=tests/cases $(ECO1_CROSS_PLUSARGS)); \
+	if $(FIELDS) $$log $(PATCHED_BENCH_FIELDS); then \
+	  echo "MISS  the patched bench on release 1.1's vectors passed the field check"; missed=$$((missed + 1)); \
+	else \
+	  echo "eco1-cross-selftest: the patched bench on release 1.1's vectors refused"; \
+	fi; \
+	log=$(ECO1_CROSS)/selftest_frozen_bench.log; \
+	$(call ECO1_RUN,$(ECO1_CROSS)/frozen_bench.f,$(ECO1_CROSS)/frozen_bench,$(ECO1_CROSS_RUN),$$log,+cases=$(ECO1_CASES) $(ECO1_CROSS_PLUSARGS)); \
+	if $(FIELDS) $$log $(FROZEN_BENCH_FIELDS); then \
+	  echo "MISS  the frozen bench on the vectors of ECO 1 passed the field check"; missed=$$((missed + 1)); \
+	else \
+	  echo "eco1-cross-selftest: the frozen bench on the vectors of ECO 1 refused"; \
+	fi; \
+	echo "eco1-cross-selftest: $$((2 - missed)) passed, $$missed failed"; \
+	[ $$missed -eq 0 ]
