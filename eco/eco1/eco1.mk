@@ -75,13 +75,16 @@ define ECO1_CROSS_LISTS
 @printf '%s\n' $(TB_MODELS) $(ECO1_RTL) tb/clu_tb.sv >$(ECO1_CROSS)/frozen_bench.f
 endef
 
+# Build and run both benches at once, to halve the wait
 eco1-cross: eco1-src
 	$(ECO1_CROSS_LISTS)
-	@echo "eco1-cross: patched bench on the frozen RTL, $(ECO1_CROSS_RUN)"; \
-	$(call ECO1_RUN,$(ECO1_CROSS)/patched_bench.f,$(ECO1_CROSS)/patched_bench,$(ECO1_CROSS_RUN),$(ECO1_CROSS)/patched_bench.log,$(ECO1_CROSS_PLUSARGS)); \
+	@echo "eco1-cross: both benches on the other revision's RTL, $(ECO1_CROSS_RUN)"; \
+	{ $(call ECO1_RUN,$(ECO1_CROSS)/patched_bench.f,$(ECO1_CROSS)/patched_bench,$(ECO1_CROSS_RUN),$(ECO1_CROSS)/patched_bench.log,$(ECO1_CROSS_PLUSARGS)); } & \
+	{ $(call ECO1_RUN,$(ECO1_CROSS)/frozen_bench.f,$(ECO1_CROSS)/frozen_bench,$(ECO1_CROSS_RUN),$(ECO1_CROSS)/frozen_bench.log,$(ECO1_CROSS_PLUSARGS)); } & \
+	wait; \
+	echo "eco1-cross: patched bench on the frozen RTL"; \
 	$(FIELDS) $(ECO1_CROSS)/patched_bench.log $(PATCHED_BENCH_FIELDS); first=$$?; \
-	echo "eco1-cross: frozen bench on the patched RTL, $(ECO1_CROSS_RUN)"; \
-	$(call ECO1_RUN,$(ECO1_CROSS)/frozen_bench.f,$(ECO1_CROSS)/frozen_bench,$(ECO1_CROSS_RUN),$(ECO1_CROSS)/frozen_bench.log,$(ECO1_CROSS_PLUSARGS)); \
+	echo "eco1-cross: frozen bench on the patched RTL"; \
 	$(FIELDS) $(ECO1_CROSS)/frozen_bench.log $(FROZEN_BENCH_FIELDS); second=$$?; \
 	[ $$first -eq 0 ] && [ $$second -eq 0 ] && echo "eco1-cross: 2 passed, 0 failed" \
 	  || { echo "eco1-cross: a bench did not fail at its expected field"; exit 1; }
