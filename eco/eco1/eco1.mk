@@ -5,7 +5,7 @@ ECO1_OUT := $(BUILD)/$(TOP)_eco1
 ECO1_SRC := $(ECO1_OUT)/src
 ECO1_PATCHES := $(sort $(wildcard $(ECO1)/*.patch))
 
-.PHONY: eco1-src eco1-vectors eco1-model-test eco1-bench eco1-cross eco1-cross-selftest
+.PHONY: eco1-src eco1-vectors eco1-model-test eco1-bench eco1-cross eco1-cross-selftest eco1-function
 
 # Copy the frozen sources and apply the change to the copy
 eco1-src:
@@ -111,3 +111,6 @@ eco1-cross-selftest: eco1-src
 	fi; \
 	echo "eco1-cross-selftest: $$((2 - missed)) passed, $$missed failed"; \
 	[ $$missed -eq 0 ]
+
+eco1-function: eco1-src
+	$(SIGNOFF) run signoff/clu_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco1_function
