@@ -5,6 +5,7 @@ include flow/flow.mk
 -include tb/tb.mk
 include scripts/checks.mk
 include eco/eco1/eco1.mk
+include eco/eco1/layout.mk
 
 .DEFAULT_GOAL := help
 
@@ -52,9 +53,11 @@ help:
 	@echo "make eco1-cross                each bench on the other revision's RTL, failing at bit 126 and the ID"
 	@echo "make eco1-cross-selftest       that check on both benches given the other revision's vectors"
 	@echo "make eco1-function             sign-off of ECO 1's lock, design and bench"
+	@echo "make eco1                      ECO 1 on release 1.1's routed database, with its final layout and views"
+	@echo "make eco1-scripts              the project's scripts on the layout of ECO 1"
 	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
-	@echo "make signoff                   the block to GDS and hand-off views, the project's scripts and the whole sign-off"
+	@echo "make signoff                   release 1.1 and ECO 1 to GDS and hand-off views, the project's scripts and both sign-offs"
 	@echo "make readme-images             the small layout pictures of doc/images"
 	@echo "make ci                        the checks of continuous integration"
 	@echo "make tool-versions             versions of the tools, as tools/README.rst lists them"
@@ -86,8 +89,11 @@ signoff-scripts: handoff
 	$(MAKE) xcheck ring check-floorplan check-floorplan-final check-vt equivalence-final wrap-link wrap-link-selftest \
 	  handoff-check handoff-check-selftest closure-report
 
+# Release 1.1 signed off first, then ECO 1 on its routed database
 signoff: signoff-scripts
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/clu
+	$(MAKE) eco1-scripts
+	$(SIGNOFF) run signoff/clu_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/clu_eco1
 
 signoff-early: place
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -57,8 +57,10 @@ ECO_DIR := $(OUT)/eco
 ECO_DB := $(ECO_DIR)/eco.odb
 
 # Final layout and hand-off views
-# FINAL_SOURCE_DB names the routed database that the final stage starts from.
+# FINAL_SOURCE_DB names the routed database that the final stage starts from, and FINAL_STAGE
+# the stage that makes it (none for a database that another stage has made).
 FINAL_SOURCE_DB ?= $(ECO_DB)
+FINAL_STAGE ?= eco
 FINAL_DIR := $(OUT)/final
 FINAL_DB := $(FINAL_DIR)/$(TOP).odb
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
@@ -178,7 +180,7 @@ eco: route
 # Final database, DEF, abstract, netlist and GDS
 .PHONY: final handoff routed-image
 
-final: eco
+final: $(FINAL_STAGE)
 	@mkdir -p $(FINAL_DIR)
 	@$(call STAMP,final) --inputs $(FINAL_SOURCE_DB) $(CORNER_COMMON) flow/final.tcl --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" \
 	  --outputs $(FINAL_DB) $(FINAL_DEF) $(FINAL_LEF) $(FINAL_NETLIST) -- \

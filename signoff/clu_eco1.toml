@@ -6,9 +6,46 @@ design = "eco/eco1/design.json"
 patience = 2
 
 [files]
-synth = "build/clu/synth/clu.v"
-def = "build/clu/final/clu.def"
-gds = "build/clu/final/clu.gds"
+synth = "build/clu_eco1/synth/clu.v"
+def = "build/clu_eco1/final/clu.def"
+gds = "build/clu_eco1/final/clu.gds"
+
+# Release 1.1's routed block, which ECO 1 changes with its placement, pins and clock tree held
+# No exception is listed: the fillers under the new gates are not counted as placed cells, and
+# no cell is replaced, since the tie cell of cl_data[126] still drives cl_data[127].
+[frozen]
+start = "build/clu/final/clu.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "ECO 1 adds nine gates on free sites of release 1.1's routed block and routes only the nets they touch"
+
+# Targets of ECO 1, each bound derived from the patch in its run record
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 9
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 35
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.002
 
 # Modes
 [[mode]]
@@ -93,8 +130,8 @@ reason = "the scan chains are stitched after the first global placement, and sca
 # Structure
 [[allow]]
 what = "constant_output"
-names = ["cl_data[126]", "cl_data[127]"]
-reason = "bits 127:126 of the cluster record are zero by its layout"
+names = ["cl_data[127]"]
+reason = "bit 127 of the cluster record is zero by its layout"
 
 [[allow]]
 what = "unread_input"
