@@ -63,5 +63,5 @@ eco1-equivalence: eco1 eco1-synth
 
 # The project's scripts on the ECO's final layout
 eco1-scripts: eco1 eco1-synth eco1-paths
-	$(ECO1_MAKE) scan-sim SCAN_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v SCAN_STAGE=final
+	$(ECO1_MAKE) scan-sim SCAN_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v SCAN_STAGE=final SCAN_CHAIN_LIST=$(ECO1_BASE_OUT)/cts/scan_chains.txt
 	$(ECO1_MAKE) xcheck check-floorplan-final equivalence-final wrap-link handoff-check closure-report
