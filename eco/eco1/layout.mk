@@ -65,3 +65,14 @@ eco1-equivalence: eco1 eco1-synth
 eco1-scripts: eco1 eco1-synth eco1-paths
 	$(ECO1_MAKE) scan-sim SCAN_NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v SCAN_STAGE=final SCAN_CHAIN_LIST=$(ECO1_BASE_OUT)/cts/scan_chains.txt
 	$(ECO1_MAKE) xcheck check-floorplan-final equivalence-final wrap-link handoff-check closure-report
+
+# Pictures of the new cells with only their nets' wires, for the run record
+.PHONY: eco1-images
+
+eco1-images: eco1
+	@mkdir -p $(ECO1_OUT)/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO1_FINAL_DIR)/$(TOP).def IMAGE_DIR=$(ECO1_OUT)/images \
+	  $(OPENROAD) -no_splash -exit eco/eco1/eco1_image.tcl > $(ECO1_OUT)/logs/images.log 2>&1 \
+	  || { tail -20 $(ECO1_OUT)/logs/images.log; exit 1; }
+	for group in boundary revision; do \
+	  convert $(ECO1_OUT)/images/eco1_$$group.png -colors 64 PNG8:doc/images/eco1_$$group.png; done
