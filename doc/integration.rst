@@ -54,6 +54,59 @@ lie outside it, and each rests on a figure or a check of the block:
        and the sign-off lists it as a static input with a reason; it does not
        check that the value holds still
 
+Revision 1
+----------
+
+Release 1.2 carries revision 1 of the block, made by ECO 1 on the routed
+layout of release 1.1. The die, the LEF abstract, the pins, the clock tree,
+the scan chains and the placement of every cell of release 1.1 are unchanged,
+so a chip floorplan and clock tree built for release 1.1 take release 1.2 as
+it is. The LEF abstract of revision 1 was compared with release 1.1's and is
+identical byte for byte (SHA-256 ``24f5e2447701e02dd863af817e5bf97eeaa5b3ffb437e009de3b2c0d8686a3be`` for both). What changes at
+the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Port or register
+     - Release 1.1 (revision 0)
+     - Release 1.2 (revision 1)
+   * - ``cl_data[126]``
+     - Always 0, driven from a tie cell through the port buffer. The Liberty
+       views give the pin no arc.
+     - The boundary flag of the record (*Combahee-CLU interface*, section
+       Cluster record). The Liberty views give it ``clk`` to output arcs.
+       At the smallest input slew and load of the table these are 558 ps
+       (rise) and 537 ps (fall) at SS, and 302 ps and 292 ps at FF, against
+       435 ps and 433 ps at SS for ``cl_data[117]``.
+   * - ``cl_data[127]``
+     - Always 0
+     - Always 0, as before
+   * - ``ID`` bits 31:28
+     - Read 0
+     - Read 1, the revision
+   * - APB input arcs
+     - As timed for release 1.1
+     - The setup arcs of ``apb_addr[11:6]`` are up to 64 ps longer at SS and
+       30 ps at FF, and those of ``apb_write``, ``apb_sel`` and
+       ``apb_addr[9]`` up to 19 ps, for the decode of the ID read. The
+       ports keep more than 5 ns of slack within their 4 ns budget.
+   * - Other arcs
+     - As timed for release 1.1
+     - Within 0.5 ps of release 1.1's, except ``apb_ready`` (up to 7 ps at SS
+       and 17 ps at FF in the table's corners, from one more load on its
+       register), ``cl_data[60]`` and ``cl_data[62]`` (up to 2.5 ps, from
+       coupling to the new wire of ``cl_data[126]``) and a few APB outputs
+       (up to 1.9 ps)
+
+These differences come from comparing the Liberty views of both releases pin
+by pin, value by value. Inside the block, the cluster port group now has its
+worst setup path on ``cl_data[126]``: 273.8 ps of slack at SS and 440.3 ps at
+FF in ``func`` (358.3 ps and 493.6 ps on other bits at release 1.1), from
+``make closure-report`` on the layout of ECO 1. Release 1.1's figures in the
+sections below hold for revision 1 but where this table says otherwise.
+
 Placement in the column
 -----------------------
 
@@ -297,8 +350,8 @@ parasitics. A driver without a load (an unused macro data bit or adder carry)
 has no wire, so its SPEF does not annotate it. The check reads the views in
 ``build/clu/final`` and does not build them.
 
-The Liberty views have no arc on ``cl_data[127:126]``, which are always 0, nor
-on the inputs that no logic uses (``apb_addr[1:0]`` and ``apb_wdata[31:16]``)
+The Liberty views have no arc on ``cl_data[127]``, which is always 0 (nor on
+``cl_data[126]`` in release 1.1), nor on the inputs that no logic uses (``apb_addr[1:0]`` and ``apb_wdata[31:16]``)
 or that the functional mode holds constant (``scan_en`` and ``test_mode``).
 
 Timing at both corners
