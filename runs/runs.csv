@@ -34,3 +34,4 @@ leaf-3,commit 50035ca (scan-out path fix after the equivalence failure of leaf-2
 signoff-7,commit b04f02b (setup repair aimed at 40 ps),whole sign-off of the routed layout,59.8,0.0,4.9,3 gcells over by one track before detailed routing,0,10637.2,60512,54.8,runs/signoff-7.rst
 release-1.1a,commit d2d588d (first release candidate) from a clean clone,make signoff then signoff --release; the release run stopped at the timing audit's 60-minute time-out,59.8,0.0,4.9,3 gcells over by one track before detailed routing,0,10637.2,60512,54.8,runs/release-1.1.rst
 release-1.1,commit 8c522e2 (release 1.1) from a clean clone,make signoff then signoff --release,59.8,0.0,4.9,3 gcells over by one track before detailed routing,0,10637.2,60512,54.8,runs/release-1.1.rst
+signoff-8,commit b3772e8 (ECO 1 on release 1.1),whole sign-off of ECO 1 (signoff/clu_eco1.toml),62.1,0.0,4.9,none: 35 nets routed incrementally,0,10638.2,60521,54.8,runs/signoff-8.rst
