@@ -21,6 +21,22 @@ the sector above joins to it.
 
 ## Status
 
+Release 1.2 carries revision 1 of the block: ECO 1 on the routed layout of
+release 1.1 drives bit 126 of the cluster record, the boundary flag, and reads
+revision 1 in bits 31:28 of `ID` (*Combahee-CLU interface*, section
+Revisions). The ECO adds nine gates on free sites and routes only the 35 nets
+they touch; the placement, pins, clock tree and scan chains of release 1.1
+stay, and so does its LEF abstract. Its RTL and test changes are patches in
+`eco/eco1/` that make applies to a copy, so the frozen RTL and scripts still
+rebuild release 1.1, and `make eco1` stops unless the rebuilt base DEF has
+release 1.1's checksum. The whole sign-off of ECO 1 with its own
+configuration, `signoff/clu_eco1.toml`, ended in SIGNOFF PASS (run signoff-8,
+*Run signoff-8: ECO 1*); *ECO 1: boundary flag and revision field* gives the
+change cell by cell and its figures against release 1.1. The release candidate of 1.2 is commit `3b22b88`. Its release runs from a
+clean clone (`make signoff`, then
+`signoff run signoff/clu_eco1.toml --release`) had not finished when this
+was written, so release 1.2 is not yet confirmed as a release.
+
 Release 1.1 is commit `8c522e2`. It recovers the hold-repair area of release
 1.0 at its cause: the tree stage stitches the scan chains again along the
 clock tree, the macros are clocked from higher branches of the tree, and hold
@@ -61,6 +77,26 @@ The block is one flat level, so its own sign-off times every path, and no
 flat-timing script across levels is needed. The halo link from sector 5 round
 to sector 0, which no single block contains, is timed by `make wrap-link` on
 the block's hand-off views.
+
+## Release 1.2 beside release 1.1
+
+Release 1.1's figures come from run signoff-7, release 1.2's from run
+signoff-8, each the whole sign-off of its layout. The targets table below
+gives release 1.1's figures, which hold for release 1.2 but where this table
+differs.
+
+| Figure | Release 1.1 (signoff-7) | Release 1.2 (signoff-8) | Bound |
+|---|---|---|---|
+| Setup in `func`, SS / TT / FF | +59.8 / +143.5 / +169.3 ps | +62.1 / +143.5 / +169.3 ps | at least +50 ps at release |
+| Hold in `func` and `shift`, SS / TT / FF | +27.7 / +17.2 / +4.9 ps | +27.7 / +17.2 / +4.9 ps | at least +2.0 ps at release |
+| Setup in `shift`, SS / TT / FF | +286.4 / +546.2 / +685.8 ps | +286.4 / +546.2 / +685.8 ps | at least 0 |
+| Placed instances, cell area | 60,512, 10,637.2 um2 | 60,521, 10,638.2 um2 | |
+| Routed wire, vias | 526,329 um, 696,287 | 526,432 um, 696,411 | |
+| Power (pessimistic estimate) | 95.675 mW | 95.675 mW | |
+| Static IR drop, VDD / VSS | 1.46% / 1.39% | 1.46% / 1.39% | at most 2% |
+| Cells added, removed, resized, moved by the ECO | | 9, 0, 0, 0 | 9, 0, 0, 0 |
+| Nets routed again by the ECO | | 35 | 35 |
+| Worst setup of the cluster outputs, SS / FF (closure report) | +358.3 / +493.6 ps | +273.8 / +440.3 ps, on `cl_data[126]` | |
 
 ## Targets and results
 
@@ -112,7 +148,8 @@ setup repair's faster cells took back the rest (*Run signoff-7*).
 
 ## Open items and known weaknesses
 
-These stand open at release 1.1.
+These stand open at release 1.2, and all but the first two of the last group
+at release 1.1 too.
 
 * One mutant survives: a comparison of list entry 13 with the first seed in
   the owner test. `make owner-depth` proves that no input reaches it: it walks
@@ -150,6 +187,15 @@ These stand open at release 1.1.
   Its repair path has run only on a deliberately tightened clock (run eco-1).
 * The sign-off's own notes: the ASAP7 DRC deck ran on 69 of the die's 345
   windows, and LVS traced metal and vias without extracting devices.
+* Under the project's simulator the bench's `test=test_mode` run fails on
+  both revisions: an APB read of address 0x014 does not complete by cycle
+  400. The run passes in Verilator, where the sign-off and `make bench` run
+  the bench, and the cause has not been found.
+* The ring, saturation and transfer benches run on release 1.1's RTL only,
+  not on the patched RTL of ECO 1. The ring testbench's vectors expect
+  revision 0.
+* The sign-off's one-thread timing audit took 73.5 of its 120 minutes on
+  ECO 1's layout (run signoff-8), against 49 to 59 on release 1.1's.
 
 ## Test command
 
@@ -165,14 +211,25 @@ model's self-test, the bench and the ring testbench, the counter saturation
 bench and the counter checks' self-test, the owner-test depth proof with its
 self-test, the configuration-transfer testbench with its self-test, the
 sign-off command's function checks (lock, design, bench, coverage, mutants)
-and its early constraint check on the placed design. It took 17 minutes on a
-clean clone of commit `b04f02b` on this machine, beside a sign-off run.
+and its early constraint check on the placed design. It took 30 minutes on a
+clean clone of commit `3b22b88` on this machine, beside the release build of
+that commit (`make signoff`), and 17 minutes on a clean clone of `b04f02b`
+beside a sign-off run.
 
-`make signoff` builds the block from the checkout to GDS and its hand-off
+The function checks of ECO 1 run in it too: the patched model's tests, the
+cross check that each bench fails on the other revision at the expected
+fields (with its self-test), and the sign-off's lock, design and bench
+checks of `signoff/clu_eco1.toml` on the patched copy (`make eco1-function`).
+They add about 2 minutes.
+
+`make signoff` builds release 1.1 from the checkout to GDS and its hand-off
 views (`make handoff`: GDS, LEF, Liberty at the slow and fast corners,
 netlist, SPEF and SDC by mode), runs the project's scripts on the final
 layout (including the wrap-around link timing, the view check and the
-closure report) and then the whole sign-off. It takes about 80 minutes.
+closure report) and then the whole sign-off with `signoff/clu.toml`. It then
+builds ECO 1 on that routed database (`make eco1`, behind the checksum
+guard), runs the project's scripts on its layout (`make eco1-scripts`) and
+the whole sign-off with `signoff/clu_eco1.toml`. It takes about three hours.
 
 ## Hand-off
 
@@ -189,6 +246,11 @@ views are build outputs and are not committed.
 | Liberty, SS and FF | `make view-slow`, `make view-fast` | `build/clu/final/clu_slow.lib`, `clu_fast.lib` |
 | SPEF, SS and FF | `make view-slow`, `make view-fast` | `build/clu/final/clu_slow.spef`, `clu_fast.spef` |
 | SDC, `func` and `shift` | `make sdc-func`, `make sdc-shift` | `build/clu/final/clu_func.sdc`, `clu_shift.sdc` |
+
+These are release 1.1's views. `make eco1` builds the same views of
+revision 1 in `build/clu_eco1/final/`, with the same file names. Its LEF
+abstract is identical to release 1.1's; the *Combahee-CLU integration
+notes* (section Revision 1) list what changes at the ports.
 
 The *Combahee-CLU integration notes* open with what the chip must close
 outside the block (the wrap-around halo link, the chip's share of the IR-drop
@@ -214,10 +276,11 @@ and GNU make, and the ASAP7 platform of the OpenROAD flow scripts in
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | bench, ring testbench, reset check and the macro and clock-gate models |
 | `model/` | reference model and vector generator |
-| `tests/` | generated vectors in `tests/cases/` and the self-tests of the project's checks |
+| `tests/` | generated vectors in `tests/cases/` (those of revision 1 in `tests/cases/eco1/`) and the self-tests of the project's checks |
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/` | layout stages and the project's checks |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, plan, bank map, design review, integration notes |
 | `runs/` | run table, run records and the recorded sign-off figures |
+| `eco/` | ECO 1: its patches, its script on the routed database and its make stages |
