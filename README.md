@@ -54,7 +54,7 @@ failed its release run when the sign-off's one-thread timing audit reached
 its 60-minute time-out. `8c522e2` adds `patience = 2` to the sign-off
 configuration, which doubles the time-outs; its other changes since are
 documents, run records, pictures and the run name that `make macro-table`
-writes. Later commits change only documents and run records.
+writes. Later commits leave release 1.1's build as it was and add ECO 1.
 
 Release 1.0 is commit `57c6f1d` (run release-1.0). To rebuild it, clone the
 repository, run `git checkout 57c6f1d`, and run `make signoff` with `build/`
