@@ -32,10 +32,16 @@ rebuild release 1.1, and `make eco1` stops unless the rebuilt base DEF has
 release 1.1's checksum. The whole sign-off of ECO 1 with its own
 configuration, `signoff/clu_eco1.toml`, ended in SIGNOFF PASS (run signoff-8,
 *Run signoff-8: ECO 1*); *ECO 1: boundary flag and revision field* gives the
-change cell by cell and its figures against release 1.1. The release candidate of 1.2 is commit `3b22b88`. Its release runs from a
-clean clone (`make signoff`, then
-`signoff run signoff/clu_eco1.toml --release`) had not finished when this
-was written, so release 1.2 is not yet confirmed as a release.
+change cell by cell and its figures against release 1.1. Release 1.2 is commit `3b22b88`. From a clean clone of that commit,
+`make signoff` ended in SIGNOFF PASS for both `clu` and `clu_eco1`, with the
+project's scripts passing on both final layouts, and
+`signoff run signoff/clu_eco1.toml --release` ended in SIGNOFF PASS (run
+release-1.2). The clone rebuilt release 1.1's final DEF and ECO 1's byte for
+byte; ECO 1's has SHA-256
+`65965189792e75c98248d8c3d7a5ca1f0ba278041ee482d4b81e047ebb828329`. To
+rebuild 1.2, clone the repository, run `git checkout 3b22b88`, and run
+`make signoff` with `build/` empty. Later commits change only documents and
+run records.
 
 Release 1.1 is commit `8c522e2`. It recovers the hold-repair area of release
 1.0 at its cause: the tree stage stitches the scan chains again along the
