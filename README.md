@@ -154,8 +154,8 @@ setup repair's faster cells took back the rest (*Run signoff-7*).
 
 ## Open items and known weaknesses
 
-These stand open at release 1.2, and all but the first two of the last group
-at release 1.1 too.
+These stand open at release 1.2. All but the last two held at release 1.1
+too.
 
 * One mutant survives: a comparison of list entry 13 with the first seed in
   the owner test. `make owner-depth` proves that no input reaches it: it walks
@@ -201,7 +201,9 @@ at release 1.1 too.
   not on the patched RTL of ECO 1. The ring testbench's vectors expect
   revision 0.
 * The sign-off's one-thread timing audit took 73.5 of its 120 minutes on
-  ECO 1's layout (run signoff-8), against 49 to 59 on release 1.1's.
+  ECO 1's layout in run signoff-8 and 81 to 88 minutes in the runs of
+  release 1.2 (the longest with CI running beside it), against 49 to 59 on
+  release 1.1's layout in its own runs.
 
 ## Test command
 
