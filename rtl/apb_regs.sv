@@ -65,7 +65,7 @@ module apb_regs
     case (word_address)
       ADDRESS_ID: begin
         refused = apb_write;
-        read_value = {5'd0, sector_id, 6'd0, LATENCY_MINIMUM, 8'(SEED_DEPTH)};
+        read_value = {REVISION, 1'b0, sector_id, 6'd0, LATENCY_MINIMUM, 8'(SEED_DEPTH)};
       end
       ADDRESS_CELL_THRESHOLD: begin
         refused = 1'b0;

@@ -32,6 +32,8 @@ package clu_pkg;
 
   // Register word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
+  // ID bits 31:28: revision of the block (0 in release 1.1)
+  localparam logic [3:0] REVISION = 4'd1;
   localparam logic [9:0] ADDRESS_CELL_THRESHOLD = 10'h001;
   localparam logic [9:0] ADDRESS_SEED_THRESHOLD = 10'h002;
   localparam logic [9:0] ADDRESS_LATENCY = 10'h003;

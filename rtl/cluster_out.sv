@@ -127,7 +127,12 @@ module cluster_out #(
     end
   end
 
-  // Bits 127:126 of a record are zero
-  assign cl_data = {2'b00, record_data};
+  // Revision 1: bit 126 flags a record whose seed column (bits 117:114) is 0 or 15,
+  // for the boundary merge after this block; bit 127 is zero, and so is every bit
+  // while cl_valid is low
+  logic boundary;
+
+  assign boundary = cl_valid & ((record_data[117:114] == 4'd0) | (record_data[117:114] == 4'd15));
+  assign cl_data = {1'b0, boundary, record_data};
 
 endmodule
