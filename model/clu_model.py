@@ -8,6 +8,9 @@ P = 6
 LATENCY_MIN = 29 + 12 * SEED_DEPTH + P
 LATENCY_MAX = 448
 
+# ID bits 31:28
+REVISION = 1
+
 
 def set_seed_depth(depth):
     """Builds the model for another seed-list depth."""
@@ -122,6 +125,10 @@ class Cluster:
     clipped: int
     truncated: int
 
+    @property
+    def boundary(self):
+        return int(self.column in (0, COLUMNS - 1))
+
     def pack(self):
         assert self.energy < 1 << 22 and self.rz_sum < 1 << 30 and self.phi_sum < 1 << 30
         assert self.layer_sum < 1 << 28 and self.count <= 36
@@ -133,7 +140,8 @@ class Cluster:
                 | self.column << 114
                 | self.count << 118
                 | self.clipped << 124
-                | self.truncated << 125)
+                | self.truncated << 125
+                | self.boundary << 126)
 
 
 # Inputs of one sector

@@ -79,7 +79,7 @@ ACCESS_RELEASE = 12
 
 
 def id_value(sector):
-    return model.SEED_DEPTH | model.LATENCY_MIN << 8 | sector << 24
+    return model.SEED_DEPTH | model.LATENCY_MIN << 8 | sector << 24 | model.REVISION << 28
 
 
 @dataclass
@@ -1910,7 +1910,7 @@ def main():
     for name in names:
         scenario = SCENARIOS[name]()
         scenario.command = f"python3 {GENERATOR} {args.folder}"
-        scenario.notes.insert(0, f"SEED_DEPTH {depth}, LATENCY_MIN {model.LATENCY_MIN}")
+        scenario.notes.insert(0, f"SEED_DEPTH {depth}, LATENCY_MIN {model.LATENCY_MIN}, revision {model.REVISION}")
         scenario.run()
         scenario.emit(args.folder)
 

@@ -110,6 +110,21 @@ class BoundaryTie(unittest.TestCase):
         self.assertEqual([(c.row, c.column) for _, c, _ in ring.records(1)], [(5, 15)])
 
 
+class BoundaryFlag(unittest.TestCase):
+    def test_flag_follows_seed_column(self):
+        # One seed in every column, rows 0 and 2 in turn so that no two touch
+        cells = [Cell(200 + column, (column % 2) * 32 + 8, column * 16 + 8, 1) for column in range(16)]
+        ring = run({2: cells})
+        records = ring.records(2)
+        self.assertEqual(sorted(cluster.column for _, cluster, _ in records), list(range(16)))
+        for _, cluster, _ in records:
+            with self.subTest(column=cluster.column):
+                self.assertEqual(cluster.pack() >> 126, 1 if cluster.column in (0, 15) else 0)
+
+    def test_id_revision(self):
+        self.assertEqual(gen_vectors.id_value(3), 1 << 28 | 3 << 24 | model.LATENCY_MIN << 8 | model.SEED_DEPTH)
+
+
 def at(row, column, energy, layer=0):
     """A cell in the middle of bin (row, column)."""
     return Cell(energy, row * 16 + 8, column * 16 + 8, layer)
