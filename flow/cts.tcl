@@ -77,7 +77,8 @@ foreach inst [$block getInsts] {
       set registers {}
       foreach load [$net getITerms] {
         set master [[$load getInst] getMaster]
-        if {![$master isBlock] && ![string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK"} {
+        if {![$master isBlock] && ![string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK"
+            && ![string match ${spare_prefix}_* [[$load getInst] getName]]} {
           lappend registers $load
         }
       }

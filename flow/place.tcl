@@ -21,6 +21,9 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# Add the spare cell groups, for legalization with the rest
+source flow/spares.tcl
 global_connect
 detailed_placement
 check_placement -verbose

@@ -88,6 +88,11 @@ foreach inst [$block getInsts] {
   if {![string match ${restitch_scan_flop}_* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # Leave the spare flops out of the chains
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
   set name [$inst getName]
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -305,6 +310,8 @@ proc restitch_head_net {chain} {
 # nearest the flop on the part of the path that serves scan_out alone. Placement repair can put
 # the old last flop's functional loads on a buffer of that path, so the walk from the port stops
 # at the first net that has loads besides the path, and the buffers behind it stay with the logic.
+# Placement repair can also rebuffer the path with a pair of inverters, so inverters are passed
+# where the cells between the pin and the port invert an even number of times.
 proc restitch_tail_pin {chain} {
   global block restitch_scan_flop
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -313,6 +320,7 @@ proc restitch_tail_pin {chain} {
   }
   set net [$bterm getNet]
   set tail NULL
+  set inversions 0
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver NULL
     set loads [llength [$net getBTerms]]
@@ -324,6 +332,9 @@ proc restitch_tail_pin {chain} {
       }
     }
     if {$tail ne "NULL" && $loads > 1} {
+      if {$tail_inversions % 2} {
+        error "restitch: scan_out\[$chain\] leaves the logic behind an odd number of inverters"
+      }
       return $tail
     }
     if {$driver eq "NULL"} {
@@ -334,12 +345,18 @@ proc restitch_tail_pin {chain} {
       if {$tail eq "NULL"} {
         error "restitch: scan_out\[$chain\] has no buffer after its last flop"
       }
+      if {$tail_inversions % 2} {
+        error "restitch: scan_out\[$chain\] leaves its last flop behind an odd number of inverters"
+      }
       return $tail
     }
-    if {![string match BUF* $master]} {
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
       error "restitch: scan_out\[$chain\] is driven through [$driver getName] ($master)"
     }
     set tail [$driver findITerm A]
+    set tail_inversions $inversions
     set net [$tail getNet]
   }
   error "restitch: scan_out\[$chain\] passes more than 16 buffers"

@@ -66,6 +66,24 @@ set scan_enable_port scan_en
 set place_density 0.65
 set place_dont_use {*_SL SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Spare cells
+# Each group holds one set of the kinds below, all in RVT, with its inputs on a tie cell of its
+# own, and two spare flops on clk. Groups near pclk registers hold two more flops on pclk. The
+# plan (section Spare cells) derives the kinds, the 25 um reach and the planning reaches, which
+# leave room for legalization: 18 um around the units where fixes are most likely, 22 um elsewhere.
+set spare_prefix spare
+set spare_vt R
+set spare_gates {INVx2 2 BUFx2 1 BUFx4f 1 NAND2x1 2 NOR2x1 2 NOR3x1 1 AND4x1 1 OR4x1 1 OR2x2 1 OA21x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 XNOR2x1 1}
+set spare_flop SDFHx1
+set spare_clk_flops 2
+set spare_pclk_flops 2
+set spare_tie TIELOx1
+set spare_reach 25.0
+set spare_focus_reach 18.0
+set spare_plan_reach 22.0
+set spare_focus_units {u_cluster_lane* u_cluster_merge u_cluster_out u_seed_finder u_halo u_apb_regs u_binner*}
+set spare_row_width 3.0
+
 # Clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
