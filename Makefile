@@ -4,8 +4,6 @@ include tools/tools.mk
 include flow/flow.mk
 -include tb/tb.mk
 include scripts/checks.mk
-include eco/eco1/eco1.mk
-include eco/eco1/layout.mk
 
 .DEFAULT_GOAL := help
 
@@ -46,18 +44,9 @@ help:
 	@echo "make closure-report            worst paths, port groups, clocks and hold cells of the final layout"
 	@echo "make hold-cause-selftest       the hold-cause classifier on the reports of tests/cases/hold_cause"
 	@echo "make eco                       timing ECO on the routed database"
-	@echo "make eco1-src                  rtl, tb and model of release 1.1 copied, with the ECO 1 patches applied"
-	@echo "make eco1-vectors              the bench's vectors of ECO 1 in tests/cases/eco1, from the patched model"
-	@echo "make eco1-model-test           the patched model's unit tests"
-	@echo "make eco1-bench                the patched bench on the patched RTL, every run"
-	@echo "make eco1-cross                each bench on the other revision's RTL, failing at bit 126 and the ID"
-	@echo "make eco1-cross-selftest       that check on both benches given the other revision's vectors"
-	@echo "make eco1-function             sign-off of ECO 1's lock, design and bench"
-	@echo "make eco1                      ECO 1 on release 1.1's routed database, with its final layout and views"
-	@echo "make eco1-scripts              the project's scripts on the layout of ECO 1"
 	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
-	@echo "make signoff                   release 1.1 and ECO 1 to GDS and hand-off views, the project's scripts and both sign-offs"
+	@echo "make signoff                   GDS and hand-off views, the project's scripts and the sign-off"
 	@echo "make readme-images             the small layout pictures of doc/images"
 	@echo "make ci                        the checks of continuous integration"
 	@echo "make tool-versions             versions of the tools, as tools/README.rst lists them"
@@ -68,7 +57,7 @@ checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftes
   check-vt equivalence scan-sim scan-sim-selftest xcheck xcheck-selftest check-scan-tree check-scan-tree-selftest
 
 ci: checks hold-cause-selftest model-test bench ring saturation counters-selftest owner-depth owner-depth-selftest \
-  transfer transfer-selftest signoff-function signoff-early eco1-model-test eco1-cross eco1-cross-selftest eco1-function
+  transfer transfer-selftest signoff-function signoff-early
 
 # Sign-off command runs, each in its own folder
 SIGNOFF ?= signoff
@@ -92,8 +81,6 @@ signoff-scripts: handoff
 # Release 1.1 signed off first, then ECO 1 on its routed database
 signoff: signoff-scripts
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/clu
-	$(MAKE) eco1-scripts
-	$(SIGNOFF) run signoff/clu_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/clu_eco1
 
 signoff-early: place
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

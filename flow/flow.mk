@@ -56,6 +56,15 @@ ROUTE_DEF := $(OUT)/route/route.def
 ECO_DIR := $(OUT)/eco
 ECO_DB := $(ECO_DIR)/eco.odb
 
+# Stop an ECO unless its base DEF is the released layout, given by its SHA-256
+eco_base_guard = sum=$$(sha256sum $(1) | cut -d' ' -f1); \
+  if [ "$$sum" != "$(2)" ]; then \
+    echo "eco: the base DEF $(1) has SHA-256 $$sum"; \
+    echo "eco: the released layout has SHA-256 $(2)"; \
+    echo "eco: the base is not the released layout, so the ECO is not run"; exit 1; \
+  fi; \
+  echo "eco: the base DEF is the released layout, SHA-256 $$sum"
+
 # Final layout and hand-off views
 # FINAL_SOURCE_DB names the routed database that the final stage starts from, and FINAL_STAGE
 # the stage that makes it (none for a database that another stage has made).
@@ -114,7 +123,7 @@ floorplan: synth
 place: floorplan
 	@mkdir -p $(OUT)/place
 	@$(call STAMP,place) --inputs $(FLOORPLAN_DB) $(SDC_FILES) $(LAYOUT_COMMON) flow/layer_rc.tcl \
-	  flow/place.tcl flow/scan_stitch.tcl flow/layout_checks.tcl --values "$(LAYOUT_LIBS)" \
+	  flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/layout_checks.tcl --values "$(LAYOUT_LIBS)" \
 	  --outputs $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) -- \
 	  $(call STAGE_RUN,flow/place.tcl,$(LOGS)/place.log)
 	@$(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/place.log

@@ -19,106 +19,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
-proc note {line} {
-  global change_log
-  puts "eco1: $line"
-  puts $change_log $line
-}
-
-# Find the net that a pin drives or the one it reads
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco1: [$inst getName]/$pin is not connected"
-  }
-  return [$iterm getNet]
-}
-
-proc net_driver {net} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    }
-  }
-  if {[llength $drivers] != 1} {
-    error "eco1: net [$net getName] has [llength $drivers] drivers"
-  }
-  return [lindex $drivers 0]
-}
-
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  if {[llength $inputs] != 1} {
-    error "eco1: [$inst getName] has [llength $inputs] inputs, a buffer or inverter was expected"
-  }
-  return [lindex $inputs 0]
-}
-
-# Walk back from an output port through its buffer and inverters to the register, and
-# return the register with the nets that carry its value and its complement
-proc port_register {port} {
-  global block
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "eco1: no port $port"
-  }
-  set net [$bterm getNet]
-  set inverted 0
-  set nets [dict create]
-  for {set step 0} {$step < 4} {incr step} {
-    set driver [net_driver $net]
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$step > 0} {
-      dict set nets $inverted $net
-    }
-    if {[regexp {^SDFH} $master]} {
-      # The scan flop has only QN, so its output pin carries the complement
-      if {!$inverted || ![dict exists $nets 0]} {
-        error "eco1: $port is not its register's QN through one inverter"
-      }
-      return [list $inst [dict get $nets 0] [dict get $nets 1]]
-    }
-    if {[regexp {^INV} $master]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![regexp {^BUF} $master]} {
-      error "eco1: $port leads back to $master, not to a register"
-    }
-    set net [single_input $inst]
-  }
-  error "eco1: no register within four cells of $port"
-}
-
-# Find the buffered net of an input port
-proc port_input_net {port} {
-  global block
-  set bterm [$block findBTerm $port]
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    error "eco1: input $port does not enter through one buffer"
-  }
-  return [pin_net [[lindex $loads 0] getInst] Y]
-}
-
-proc find_inst {pattern} {
-  global block
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "eco1: [llength $found] instances match $pattern"
-  }
-  return [lindex $found 0]
-}
+set eco_name eco1
+source flow/eco_query.tcl
 
 # Add a cell and connect its pins, given as pin and net pairs
 set new_cells {}
@@ -138,29 +40,6 @@ proc add_cell {name master pins} {
   lappend new_cells $inst
   note "added $name $master: [join [lmap {pin net} $pins {string cat $pin = [$net getName]}] {, }]"
   return $inst
-}
-
-proc add_net {name} {
-  global block touched_nets
-  set net [odb::dbNet_create $block $name]
-  $net setSigType SIGNAL
-  dict set touched_nets $name $net
-  return $net
-}
-
-proc move_pin {inst pin net} {
-  global touched_nets
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  # Port buffers are kept from repair, so lift that for the move alone
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $kept
-  dict set touched_nets [$old getName] $old
-  dict set touched_nets [$net getName] $net
-  note "moved [$inst getName]/$pin from [$old getName] to [$net getName]"
 }
 
 # Find the cluster output registers: the record's seed column and the valid flag
@@ -409,31 +288,7 @@ note "fillers added: [llength $added_fillers]"
 global_connect
 check_placement -verbose
 
-# Route the changed nets again from scratch, and no other
-set net_list [open $report_dir/nets.rpt w]
-dict for {name net} $touched_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $net_list $name
-}
-close $net_list
-note "nets routed again: [dict size $touched_nets]"
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $report_dir/route_drc.rpt -verbose 1
-set drc_file [open $report_dir/route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $drc_file]]
-close $drc_file
-if {$violations > 0} {
-  error "eco1: the router left $violations violations, see $report_dir/route_drc.rpt"
-}
-set antenna_faults [check_antennas -report_file $report_dir/antennas.rpt]
-if {$antenna_faults > 0} {
-  error "eco1: $antenna_faults nets break the antenna rules, see $report_dir/antennas.rpt"
-}
-note "routed with no router violation and no antenna fault"
+route_changed_nets $report_dir
 
 # Time the new paths on extracted wires at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

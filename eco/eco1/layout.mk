@@ -25,13 +25,7 @@ eco1-synth: eco1-src
 
 # Stop unless the rebuilt base is release 1.1's layout
 eco1-base-guard: final
-	@sum=$$(sha256sum $(ECO1_BASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sum" != "$(ECO1_BASE_SHA256)" ]; then \
-	  echo "eco1: the rebuilt base DEF $(ECO1_BASE_DEF) has SHA-256 $$sum"; \
-	  echo "eco1: release 1.1's final DEF has SHA-256 $(ECO1_BASE_SHA256)"; \
-	  echo "eco1: the base is not release 1.1, so the ECO is not run"; exit 1; \
-	fi; \
-	echo "eco1: the rebuilt base DEF is release 1.1's, SHA-256 $$sum"
+	@$(call eco_base_guard,$(ECO1_BASE_DEF),$(ECO1_BASE_SHA256))
 
 # Change the routed database, then write the final layout and hand-off views of revision 1
 eco1: eco1-base-guard
