@@ -2,8 +2,9 @@ include = "signoff/clu.limits.toml"
 design = "design.json"
 # The timing audit of the flat block runs in one thread: 40 minutes on release 1.0's layout,
 # 49 to 54 on release 1.1's, and one release run of 1.1 stopped at the 60-minute time-out.
-# Twice the time-outs leave room for that.
-patience = 2
+# On release 1.2's layout it took 73 minutes in the recorded run and 81 to 88 in the release
+# runs, against 120 at twice the time-outs, so three times leave room for the spare cells.
+patience = 3
 
 [files]
 synth = "build/clu/synth/clu.v"
@@ -93,8 +94,8 @@ reason = "the scan chains are stitched after the first global placement, and sca
 # Structure
 [[allow]]
 what = "constant_output"
-names = ["cl_data[126]", "cl_data[127]"]
-reason = "bits 127:126 of the cluster record are zero by its layout"
+names = ["cl_data[127]"]
+reason = "bit 127 of the cluster record is zero by its layout"
 
 [[allow]]
 what = "unread_input"
