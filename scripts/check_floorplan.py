@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of clu."""
+"""Floorplan, scan and spare cell check of clu."""
 
 import argparse
 import bisect
@@ -24,6 +24,7 @@ PIN_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
 TAP_REACH = 30.0
 PIN_EDGE_REACH = 0.2
 SCAN_ENABLE_FANOUT = 64
+SPARE_REACH = 25.0
 FIFO_MASTER = "fakeregfile_64x64"
 STORE_MASTER = "fakeram7_128x64"
 FIFO_NAME = re.compile(r"^u_rx_align([0-3])\.u_fifo\.")
@@ -33,6 +34,9 @@ PLAIN_FLOP = re.compile(r"^DFFHQN")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+REGISTER = re.compile(r"^(SDF|DFF)")
+SUPPLY_USES = ("POWER", "GROUND")
+TURNED = ("E", "W", "FE", "FW")
 
 
 class Failed(Exception):
@@ -64,7 +68,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "class": "", "pins": {}}
+                macros[name] = {"size": None, "class": "", "pins": {}, "uses": {}}
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and pin is None:
@@ -73,6 +77,8 @@ def read_lef(paths):
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION":
                 macros[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "USE":
+                macros[name]["uses"][pin] = words[1]
             elif name and words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -86,10 +92,12 @@ def def_sections(path):
     header = text.split("\nCOMPONENTS", 1)[0]
     sections = {}
     for name in ("COMPONENTS", "PINS", "NETS"):
-        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+        match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.S | re.M)
         if not match:
             raise Failed(f"{path} has no {name} section")
-        sections[name] = [entry.strip() for entry in re.split(r"^\s*- ", match.group(1), flags=re.M) if entry.strip()]
+        sections[name] = [entry.strip() for entry in re.split(r"^\s*- ", match.group(2), flags=re.M) if entry.strip()]
+        if len(sections[name]) != int(match.group(1)):
+            raise Failed(f"{path}: {name} declares {match.group(1)} entries, {len(sections[name])} were read")
     return header, sections
 
 
@@ -195,7 +203,7 @@ def macros_of(design, cells):
     for name, (master, location) in design.components.items():
         if cells.get(master, {}).get("class", "").startswith("BLOCK"):
             width, height = cells[master]["size"]
-            if location[2] in ("E", "W", "FE", "FW"):
+            if location[2] in TURNED:
                 width, height = height, width
             macros[name] = (master, location[0], location[1], location[0] + width, location[1] + height, location[2])
     return macros
@@ -205,7 +213,8 @@ def check_settings(settings):
     faults = []
     expected = {"core_utilization": UTILIZATION, "aspect_ratio": ASPECT_RATIO, "plan_width": PLAN_WIDTH,
                 "store_channel": STORE_CHANNEL, "binner_band": BINNER_BAND, "east_zone": EAST_ZONE,
-                "clk_chains": CLK_CHAINS, "pclk_chain": CHAIN_COUNT - 1, "tap_reach": TAP_REACH}
+                "clk_chains": CLK_CHAINS, "pclk_chain": CHAIN_COUNT - 1, "tap_reach": TAP_REACH,
+                "spare_reach": SPARE_REACH}
     for name, value in expected.items():
         if name not in settings:
             faults.append(f"setting {name} is missing")
@@ -371,20 +380,26 @@ def check_pins(design, fifos, banks, rows):
     return faults
 
 
-def check_chains(design, chains_path, sync_path):
-    faults = []
-    chains = collections.defaultdict(list)
-    clocks = collections.defaultdict(set)
-    for line in Path(chains_path).read_text().splitlines():
+def read_chain_list(path):
+    entries = []
+    for line in Path(path).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
         words = line.split()
         if len(words) != 4:
-            raise Failed(f"{chains_path}: cannot read line '{line}'")
-        chain, position, clock, inst = int(words[0]), int(words[1]), words[2], words[3]
+            raise Failed(f"{path}: cannot read line '{line}'")
+        entries.append((int(words[0]), int(words[1]), words[2], unescape(words[3])))
+    return entries
+
+
+def check_chains(design, chains_path, sync_path, spares):
+    faults = []
+    chains = collections.defaultdict(list)
+    clocks = collections.defaultdict(set)
+    for chain, position, clock, inst in read_chain_list(chains_path):
         if position != len(chains[chain]):
             faults.append(f"chain {chain} skips position {len(chains[chain])}")
-        chains[chain].append(unescape(inst))
+        chains[chain].append(inst)
         clocks[chain].add(clock)
     if sorted(chains) != list(range(CHAIN_COUNT)):
         faults.append(f"{len(chains)} chains, planned {CHAIN_COUNT}")
@@ -394,7 +409,8 @@ def check_chains(design, chains_path, sync_path):
         faults.append(f"clk chain lengths run from {min(lengths)} to {max(lengths)}")
 
     sync_prefixes = [line.split()[0] + "." for line in Path(sync_path).read_text().splitlines() if line.strip()]
-    scan_flops = {name for name, (master, _) in design.components.items() if SCAN_FLOP.match(master)}
+    scan_flops = {name for name, (master, _) in design.components.items()
+                  if SCAN_FLOP.match(master) and name not in spares}
     chained = [inst for chain in chains.values() for inst in chain]
     if len(chained) != len(set(chained)):
         faults.append("a flop stands in two chains")
@@ -438,13 +454,8 @@ def check_chains(design, chains_path, sync_path):
 def check_leaf_order(design, chains_path):
     """Each clock-tree leaf's flops stand together in the walk of their domain's chains."""
     chains = collections.defaultdict(list)
-    for line in Path(chains_path).read_text().splitlines():
-        if line.startswith("#") or not line.strip():
-            continue
-        words = line.split()
-        if len(words) != 4:
-            raise Failed(f"{chains_path}: cannot read line '{line}'")
-        chains[int(words[0])].append(unescape(words[3]))
+    for chain, _, _, inst in read_chain_list(chains_path):
+        chains[chain].append(inst)
     faults = []
     walks = {"clk": [chains[chain] for chain in range(CLK_CHAINS)], "pclk": [chains[CHAIN_COUNT - 1]]}
     links = crossing = 0
@@ -479,7 +490,7 @@ def check_leaf_order(design, chains_path):
     return faults, summary
 
 
-def check_scan_enable(design):
+def check_scan_enable(design, spares):
     faults = []
     start = design.pin_net.get(("PIN", "scan_en"))
     if start is None:
@@ -507,7 +518,9 @@ def check_scan_enable(design):
                 inverted += inversions % 2
     if inverted:
         faults.append(f"scan_en reaches {inverted} SE pins inverted")
-    scan_flops = sum(1 for master, _ in design.components.values() if SCAN_FLOP.match(master))
+    # Spare flops hold SE on their tie cell, so they are left out of the count
+    scan_flops = sum(1 for name, (master, _) in design.components.items()
+                     if SCAN_FLOP.match(master) and name not in spares)
     clock_gates = sum(1 for master, _ in design.components.values() if CLOCK_GATE.match(master))
     if reached != scan_flops + clock_gates:
         faults.append(f"scan_en reaches {reached} SE pins of {scan_flops + clock_gates}")
@@ -550,6 +563,255 @@ def check_taps(design, cells, rows):
     if far > 5:
         faults.append(f"{far} cells in all lie beyond the tap reach")
     return faults
+
+
+def spare_plan(settings):
+    names = ("spare_prefix", "spare_vt", "spare_gates", "spare_flop", "spare_clk_flops", "spare_pclk_flops", "spare_tie")
+    missing = [name for name in names if name not in settings]
+    if missing:
+        raise Failed(f"the settings lack {' '.join(missing)}")
+    gates = settings["spare_gates"]
+    if not isinstance(gates, list) or not gates or len(gates) % 2:
+        raise Failed(f"cannot read spare_gates '{gates}' as kinds and counts")
+    try:
+        counts = {kind: int(count) for kind, count in zip(gates[::2], gates[1::2])}
+        clk_flops = int(settings["spare_clk_flops"])
+        pclk_flops = int(settings["spare_pclk_flops"])
+    except ValueError as error:
+        raise Failed(f"cannot read the spare counts: {error}")
+    flop = settings["spare_flop"]
+    return {"prefix": settings["spare_prefix"], "vt": settings["spare_vt"], "tie": settings["spare_tie"],
+            "gates": counts, "flop": flop, "clk": f"{flop}_clk", "pclk": f"{flop}_pclk",
+            "counts": {**counts, f"{flop}_clk": clk_flops}, "pclk_flops": pclk_flops}
+
+
+def find_spares(design, plan):
+    """Spare cells by name, each with its group, kind and index, and the names that do not parse."""
+    pattern = re.compile(rf"^({re.escape(plan['prefix'])}_g\d{{2,}})_(.+)$")
+    spares = {}
+    unparsed = []
+    for name in design.components:
+        if not name.startswith(plan["prefix"] + "_"):
+            continue
+        match = pattern.match(name)
+        cell = match.group(2) if match else ""
+        kind, _, index = cell.rpartition("_")
+        if cell == "tie":
+            kind, index = "tie", "0"
+        elif kind == plan["clk"] or kind == plan["pclk"]:
+            pass
+        elif kind not in plan["gates"]:
+            kind = ""
+        if not kind or not index.isdigit():
+            unparsed.append(name)
+            continue
+        spares[name] = (match.group(1), kind, int(index))
+    return spares, unparsed
+
+
+def spare_master(plan, kind):
+    base = plan["tie"] if kind == "tie" else plan["flop"] if kind in (plan["clk"], plan["pclk"]) else kind
+    return f"{base}_ASAP7_75t_{plan['vt']}"
+
+
+def pins_of(cells, master, direction):
+    info = cells[master]
+    return [pin for pin, way in info["pins"].items() if way == direction and info["uses"].get(pin) not in SUPPLY_USES]
+
+
+def centre(cells, master, location):
+    width, height = cells[master]["size"]
+    if location[2] in TURNED:
+        width, height = height, width
+    return location[0] + width / 2, location[1] + height / 2
+
+
+def spare_groups(spares):
+    groups = collections.defaultdict(collections.Counter)
+    for group, kind, _ in spares.values():
+        groups[group][kind] += 1
+    return groups
+
+
+def check_spare_counts(design, cells, plan, spares, unparsed):
+    faults = [f"{name} is no spare cell of the plan" for name in unparsed]
+    if not spares:
+        faults.append("the layout holds no spare cells")
+        return faults, "no spare cells", []
+    groups = spare_groups(spares)
+
+    # Groups numbered from 00 without a gap
+    numbers = sorted(int(group.rsplit("_g", 1)[1]) for group in groups)
+    if numbers != list(range(len(numbers))):
+        faults.append(f"group numbers run from {numbers[0]:02d} to {numbers[-1]:02d} with {numbers[-1] + 1 - len(numbers)} missing")
+
+    # Every kind in each group, exactly as planned
+    plan_counts = {"tie": 1, **plan["counts"]}
+    for group, kinds in sorted(groups.items()):
+        for kind, count in plan_counts.items():
+            if kinds[kind] != count:
+                faults.append(f"{group} holds {kinds[kind]} {kind}, planned {count}")
+        if kinds[plan["pclk"]] not in (0, plan["pclk_flops"]):
+            faults.append(f"{group} holds {kinds[plan['pclk']]} {plan['pclk']}, planned 0 or {plan['pclk_flops']}")
+
+    # Masters, placement and area by kind
+    totals = collections.Counter()
+    areas = collections.Counter()
+    for name, (group, kind, _) in sorted(spares.items()):
+        master, location = design.components[name]
+        if master != spare_master(plan, kind):
+            faults.append(f"{name} is a {master}, planned {spare_master(plan, kind)}")
+        if location is None:
+            faults.append(f"{name} is not placed")
+        totals[kind] += 1
+        areas[kind] += area(cells, master)
+    pclk_groups = sum(1 for kinds in groups.values() if kinds[plan["pclk"]])
+    planned = len(groups) * sum(plan_counts.values()) + pclk_groups * plan["pclk_flops"]
+    if len(spares) != planned:
+        faults.append(f"{len(spares)} spare cells in {len(groups)} groups, {pclk_groups} with pclk flops, planned {planned}")
+    lines = [f"spare {kind:12} {totals[kind]:5d} cells {areas[kind]:7.2f} um2" for kind in ["tie", *plan["counts"], plan["pclk"]]]
+    summary = (f"{len(groups)} groups ({pclk_groups} with pclk flops), {len(spares)} cells, "
+               f"{sum(areas.values()):.1f} um2")
+    return faults, summary, lines
+
+
+def check_spare_ties(design, cells, spares):
+    faults = []
+    inputs = collections.defaultdict(set)
+    for name, (group, kind, _) in sorted(spares.items()):
+        if kind == "tie":
+            continue
+        for pin in pins_of(cells, design.master(name), "INPUT"):
+            if pin == "CLK":
+                continue
+            inputs[group].add((name, pin))
+            net = design.pin_net.get((name, pin))
+            if net is None:
+                faults.append(f"input {pin} of {name} is on no net")
+            elif net != f"{group}_low":
+                faults.append(f"input {pin} of {name} is on net {net}, not {group}_low")
+
+    # Each tie net holds its own tie and its own group's inputs alone
+    for group in sorted(spare_groups(spares)):
+        net = f"{group}_low"
+        tie = f"{group}_tie"
+        connections = design.layout["nets"].get(net)
+        if connections is None:
+            faults.append(f"{group} has no net {net}")
+            continue
+        outputs = {(tie, pin) for pin in pins_of(cells, design.master(tie), "OUTPUT")} if tie in spares else set()
+        if not outputs or not outputs <= set(connections):
+            faults.append(f"net {net} is not driven by {tie}")
+        for inst, pin in connections:
+            if (inst, pin) in outputs or (inst, pin) in inputs[group]:
+                continue
+            faults.append(f"net {net} also reaches {'port' if inst == 'PIN' else inst} {pin}")
+    count = sum(len(pins) for pins in inputs.values())
+    return faults, f"{count} inputs on {len(inputs)} tie nets"
+
+
+def check_spare_outputs(design, cells, spares):
+    faults = []
+    outputs = 0
+    for name, (_, kind, _) in sorted(spares.items()):
+        if kind == "tie":
+            continue
+        for pin in pins_of(cells, design.master(name), "OUTPUT"):
+            outputs += 1
+            net = design.pin_net.get((name, pin))
+            others = [connection for connection in design.layout["nets"].get(net, []) if connection != (name, pin)]
+            if others:
+                inst, other_pin = others[0]
+                faults.append(f"output {pin} of {name} is on net {net} with {len(others)} more pins, "
+                              f"{'port' if inst == 'PIN' else inst} {other_pin} first")
+    return faults, f"{outputs} outputs, {len(faults)} loaded"
+
+
+def check_spare_clocks(design, plan, spares):
+    faults = []
+    clocked = collections.Counter()
+    for name, (_, kind, _) in sorted(spares.items()):
+        if kind not in (plan["clk"], plan["pclk"]):
+            continue
+        want = "clk" if kind == plan["clk"] else "pclk"
+        net = design.pin_net.get((name, "CLK"))
+        source, _ = design.trace_back(net, through_clock_gates=True) if net else (None, 0)
+        if source != ("PIN", want):
+            faults.append(f"{name} is clocked from {source}, not {want}")
+        else:
+            clocked[want] += 1
+    return faults, f"{clocked['clk']} flops on clk, {clocked['pclk']} on pclk"
+
+
+def check_spare_reach(design, cells, plan, spares):
+    """Nearest spare of each kind to every register, through bins one reach wide."""
+    faults = []
+    bins = collections.defaultdict(list)
+    by_kind = collections.defaultdict(list)
+    for name, (_, kind, _) in spares.items():
+        master, location = design.components[name]
+        if kind == "tie" or location is None:
+            continue
+        x, y = centre(cells, master, location)
+        bins[(int(x // SPARE_REACH), int(y // SPARE_REACH))].append((x, y, kind, name))
+        by_kind[kind].append((x, y, name))
+
+    # Registers and their clock ports
+    registers = []
+    for name, (master, location) in design.components.items():
+        if name in spares or name.startswith(plan["prefix"] + "_") or not REGISTER.match(master) or location is None:
+            continue
+        net = design.pin_net.get((name, "CLK"))
+        source, _ = design.trace_back(net, through_clock_gates=True) if net else (None, 0)
+        if source not in (("PIN", "clk"), ("PIN", "pclk")):
+            faults.append(f"register {name} is clocked from {source}, no clock port")
+        registers.append((name, *centre(cells, master, location), source == ("PIN", "pclk")))
+
+    # Nearest spare of each kind
+    common = list(plan["counts"])
+    worst = {}
+    beyond = collections.Counter()
+    for name, x, y, on_pclk in registers:
+        column, row = int(x // SPARE_REACH), int(y // SPARE_REACH)
+        nearest = {}
+        for step_x in (-1, 0, 1):
+            for step_y in (-1, 0, 1):
+                for spare_x, spare_y, kind, spare in bins.get((column + step_x, row + step_y), ()):
+                    distance = abs(spare_x - x) + abs(spare_y - y)
+                    if kind not in nearest or distance < nearest[kind][0]:
+                        nearest[kind] = (distance, spare)
+        for kind in common + [plan["pclk"]] * on_pclk:
+            # Look at every spare of the kind only where the bins hold none within reach
+            if kind not in nearest or nearest[kind][0] > SPARE_REACH:
+                nearest[kind] = min(((abs(spare_x - x) + abs(spare_y - y), spare) for spare_x, spare_y, spare in by_kind[kind]),
+                                    default=(float("inf"), "none"))
+            distance, spare = nearest[kind]
+            if distance > SPARE_REACH + 1e-6:
+                beyond[kind] += 1
+            if kind not in worst or distance > worst[kind][0]:
+                worst[kind] = (distance, name, spare)
+    for kind, count in sorted(beyond.items()):
+        distance, name, spare = worst[kind]
+        faults.append(f"{count} registers have no {kind} within {SPARE_REACH} um, worst {name} at {distance:.2f} um from {spare}")
+    lines = [f"spare {kind:12} worst {distance:6.2f} um, from {name} to {spare}"
+             for kind, (distance, name, spare) in worst.items()]
+    if not registers:
+        faults.append("the layout holds no registers")
+        return faults, "no registers", lines
+    kind, (distance, name, _) = max(worst.items(), key=lambda item: item[1][0])
+    pclk_registers = sum(1 for register in registers if register[3])
+    summary = (f"{len(registers)} registers ({pclk_registers} on pclk), worst {distance:.2f} um ({kind} from {name}), "
+               f"bound {SPARE_REACH} um")
+    return faults, summary, lines
+
+
+def check_spare_scan(plan, spares, chains_path):
+    faults = []
+    flops = sum(1 for _, kind, _ in spares.values() if kind in (plan["clk"], plan["pclk"]))
+    for chain, position, _, inst in read_chain_list(chains_path):
+        if inst in spares or inst.startswith(plan["prefix"] + "_"):
+            faults.append(f"{inst} stands in chain {chain} at position {position}")
+    return faults, f"{flops} spare flops, {len(faults)} in the chain list"
 
 
 def region_report(design, cells, rows, fifos, banks):
@@ -614,6 +876,8 @@ def main():
         missing = sorted({master for master, _ in placed["components"].values()} - set(cells))
         if missing:
             raise Failed(f"no LEF for {' '.join(missing[:5])}")
+        plan = spare_plan(settings)
+        spares, unparsed = find_spares(design, plan)
 
         print("check_floorplan: settings and utilization", flush=True)
         results.append(("settings", check_settings(settings), ""))
@@ -629,16 +893,27 @@ def main():
         results.append(("pin sides", check_pins(design, fifos, banks, rows), f"{len(placed['pins'])} pins"))
 
         print("check_floorplan: scan chains and enable", flush=True)
-        faults, summary = check_chains(design, args.chains, args.sync)
+        faults, summary = check_chains(design, args.chains, args.sync, spares)
         results.append(("scan chains", faults, summary))
         if args.leaf_order:
             faults, summary = check_leaf_order(design, args.chains)
             results.append(("scan leaf order", faults, summary))
-        faults, summary = check_scan_enable(design)
+        faults, summary = check_scan_enable(design, spares)
         results.append(("scan enable tree", faults, summary))
 
         print("check_floorplan: taps", flush=True)
         results.append(("taps", check_taps(design, cells, rows), f"reach {TAP_REACH} um"))
+
+        print("check_floorplan: spare cells", flush=True)
+        faults, summary, spare_lines = check_spare_counts(design, cells, plan, spares, unparsed)
+        results.append(("spares: counts", faults, summary))
+        results.append(("spares: tied inputs", *check_spare_ties(design, cells, spares)))
+        results.append(("spares: open outputs", *check_spare_outputs(design, cells, spares)))
+        results.append(("spares: clocks", *check_spare_clocks(design, plan, spares)))
+        faults, summary, lines = check_spare_reach(design, cells, plan, spares)
+        results.append(("spares: reach", faults, summary))
+        spare_lines += lines
+        results.append(("spares: scan", *check_spare_scan(plan, spares, args.chains)))
         regions = region_report(design, cells, rows, fifos, banks) if fifos and banks else []
     except (Failed, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"check_floorplan: cannot run: {error!r}")
@@ -653,7 +928,7 @@ def main():
             print(f"      {fault}")
         if len(faults) > 20:
             print(f"      and {len(faults) - 20} more")
-    for line in regions:
+    for line in spare_lines + regions:
         print(f"info  {line}")
     print(f"check_floorplan: {failed} of {len(results)} checks failed")
     return 1 if failed else 0
