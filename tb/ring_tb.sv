@@ -299,6 +299,8 @@ module ring_tb;
   int out_next = 0;
   int records_checked = 0;
   int halo_words_checked = 0;
+  int records_seen = 0;
+  int boundary_records = 0;
 
   always @(posedge clk) begin
     if (loaded && cycle >= CHECK_FROM) begin
@@ -352,6 +354,13 @@ module ring_tb;
           halo_words_checked++;
         if (expect_s[sector] != 0)
           halo_words_checked++;
+
+        // Count the records sent and those with bit 126
+        if (cl_valid[sector] === 1'b1) begin
+          records_seen++;
+          if (cl_data[sector][126] === 1'b1)
+            boundary_records++;
+        end
       end
     end
   end
@@ -513,6 +522,7 @@ module ring_tb;
         fail($sformatf("sector %0d: %0d row decisions seen for %0d events", sector, decisions[sector], marks[sector]));
     end
     $display("FIGURE halo_round_trip_cycles %0d", round_trip_max);
+    $display("boundary records: %0d of %0d", boundary_records, records_seen);
     $display("ring_tb: %0d cluster records and %0d halo words checked, %0d APB accesses", records_checked,
              halo_words_checked, apb_checked);
     if (failures == 0)

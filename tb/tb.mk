@@ -53,7 +53,7 @@ bench: $(TB_BUILD)/clu_tb.f
 	  start=$$(date +%s%N); \
 	  ( $(call SIM_RUN,clu_tb,$<,$(TB_BUILD)/clu_tb,$$plusargs) ) >$$log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  grep '^FIGURE' $$log || true; \
+	  grep '^FIGURE\|^boundary records' $$log || true; \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "  passed in $$milliseconds ms"; \
 	  else \
@@ -66,7 +66,7 @@ bench: $(TB_BUILD)/clu_tb.f
 ring: $(TB_BUILD)/ring_tb.f
 	@log=$(TB_BUILD)/logs/ring.log; \
 	( $(call SIM_RUN,ring_tb,$<,$(TB_BUILD)/ring_tb,+period_ns=$(PERIOD_NS)) ) >$$log 2>&1; \
-	grep '^FIGURE' $$log || true; \
+	grep '^FIGURE\|^boundary records' $$log || true; \
 	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "ring: 1 passed, 0 failed"; \
 	else \
@@ -77,7 +77,7 @@ ring: $(TB_BUILD)/ring_tb.f
 saturation: $(TB_BUILD)/saturation_tb.f
 	@log=$(TB_BUILD)/logs/saturation.log; \
 	( $(call SIM_RUN,saturation_tb,$<,$(TB_BUILD)/saturation_tb,+test=saturation +period_ns=$(PERIOD_NS)) ) >$$log 2>&1; \
-	grep '^saturation_tb:' $$log || true; \
+	grep '^saturation_tb:\|^boundary records' $$log || true; \
 	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "saturation: 1 passed, 0 failed"; \
 	else \
