@@ -34,8 +34,8 @@ module clu_tb;
   real pclk_half_ns = 5.015;
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   int cycle = 0;
   int failures = 0;
 
@@ -218,6 +218,14 @@ module clu_tb;
       #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
+  end
+
+  // Drop both resets at time 0 by a nonblocking write, so that the synchronizers, already waiting,
+  // see a falling edge. A reset that starts low leaves their stages unknown in four states, and in
+  // test mode the only pclk edge of the APB reset then samples an unknown reset.
+  initial begin
+    rst_n <= 1'b0;
+    presetn <= 1'b0;
   end
 
   // Start pclk off the clk grid with a period that is no multiple of it, so that its edges drift
