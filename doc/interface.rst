@@ -436,7 +436,7 @@ changes nothing and reads 0.
      - R
      - 
      - 7:0 ``SEED_DEPTH``, 17:8 ``LATENCY_MIN``, 26:24 ``sector_id``,
-       31:28 revision of the block
+       31:28 revision of the block (1)
    * - 0x004
      - ``CELL_THRESHOLD``
      - RW
@@ -646,9 +646,11 @@ scanned. Hold ``rst_n`` and ``presetn`` high while the chains shift, because
 Revisions
 ---------
 
-Revision 0 is release 1.1 of the block. Revision 1 is release 1.1 with ECO 1,
-which adds the boundary bit and the revision field of ``ID``. Everything else
-on this page holds for both.
+This page describes revision 1, which release 1.2 was the first to carry.
+Revision 0 is the block of releases 1.0 and 1.1. Revision 1 adds the boundary
+bit of the cluster record and the revision field of ``ID``, and everything
+else on this page holds for both. In both revisions every bit of ``cl_data`` is 0 while
+``cl_valid`` is 0.
 
 .. list-table::
    :header-rows: 1
