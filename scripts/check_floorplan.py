@@ -626,6 +626,12 @@ def centre(cells, master, location):
     return location[0] + width / 2, location[1] + height / 2
 
 
+def describe(source):
+    if source is None:
+        return "nothing"
+    return f"port {source[1]}" if source[0] == "PIN" else f"{source[0]} {source[1]}"
+
+
 def spare_groups(spares):
     groups = collections.defaultdict(collections.Counter)
     for group, kind, _ in spares.values():
@@ -660,7 +666,7 @@ def check_spare_counts(design, cells, plan, spares, unparsed):
     for name, (group, kind, _) in sorted(spares.items()):
         master, location = design.components[name]
         if master != spare_master(plan, kind):
-            faults.append(f"{name} is a {master}, planned {spare_master(plan, kind)}")
+            faults.append(f"{name} has master {master}, planned {spare_master(plan, kind)}")
         if location is None:
             faults.append(f"{name} is not placed")
         totals[kind] += 1
@@ -737,7 +743,7 @@ def check_spare_clocks(design, plan, spares):
         net = design.pin_net.get((name, "CLK"))
         source, _ = design.trace_back(net, through_clock_gates=True) if net else (None, 0)
         if source != ("PIN", want):
-            faults.append(f"{name} is clocked from {source}, not {want}")
+            faults.append(f"{name} is clocked from {describe(source)}, not {want}")
         else:
             clocked[want] += 1
     return faults, f"{clocked['clk']} flops on clk, {clocked['pclk']} on pclk"
@@ -764,7 +770,7 @@ def check_spare_reach(design, cells, plan, spares):
         net = design.pin_net.get((name, "CLK"))
         source, _ = design.trace_back(net, through_clock_gates=True) if net else (None, 0)
         if source not in (("PIN", "clk"), ("PIN", "pclk")):
-            faults.append(f"register {name} is clocked from {source}, no clock port")
+            faults.append(f"register {name} is clocked from {describe(source)}, no clock port")
         registers.append((name, *centre(cells, master, location), source == ("PIN", "pclk")))
 
     # Nearest spare of each kind
