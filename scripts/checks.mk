@@ -8,7 +8,9 @@ SCAN_OUT := $(BUILD)/scan
 SCAN_TIMEOUT_S ?= 600
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --top $(TOP) --kit-models $(CELL_MODELS) \
-  --models $(TB_MODELS) --timeout $(SCAN_TIMEOUT_S) --simulator '$(call SIM_NETLIST_RUN,{top},{files})'
+  --models $(TB_MODELS) --timeout $(SCAN_TIMEOUT_S) --simulator '$(call SIM_NETLIST_RUN,{top},{files})' \
+  --spare-prefix $(SPARE_PREFIX)_
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
 
 # Reset testbench on the RTL
 XCHECK_OUT := $(SCAN_OUT)/xcheck

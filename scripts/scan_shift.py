@@ -69,16 +69,20 @@ def read_netlist(path, top):
     return ports, scan_flops
 
 
-def compare_flops(chains, scan_flops):
+def compare_flops(chains, scan_flops, spare_prefix):
     listed = {}
     errors = []
+    spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    scan_flops = scan_flops - spares
     for chain, members in chains.items():
         for _, instance in members:
             if instance in listed:
                 errors.append(f"{instance} is listed in chains {listed[instance]} and {chain}")
             listed[instance] = chain
+    for instance in sorted(spares & set(listed))[:10]:
+        errors.append(f"spare flop {instance} is in chain {listed[instance]}")
     missing = sorted(scan_flops - set(listed))
-    unknown = sorted(set(listed) - scan_flops)
+    unknown = sorted(set(listed) - scan_flops - spares)
     for instance in missing[:10]:
         errors.append(f"scan flop {instance} of the netlist is not in the chain list")
     for instance in unknown[:10]:
@@ -264,6 +268,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     parser.add_argument("--results", help="JSON file of the chain results")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare flops, which stay out of the chains")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -276,11 +281,13 @@ def main():
     # Read the chain list and the netlist
     chains, errors = read_chains(args.chains)
     ports, scan_flops = read_netlist(args.netlist, args.top)
-    errors += compare_flops(chains, scan_flops)
+    errors += compare_flops(chains, scan_flops, args.spare_prefix)
     lengths = {chain: len(members) for chain, members in chains.items()}
     for error in errors:
         print(f"scan: FAIL {error}")
-    print(f"scan: {len(scan_flops)} scan flops in the netlist, {sum(lengths.values())} in the chain list")
+    spares = sum(1 for name in scan_flops if args.spare_prefix and name.startswith(args.spare_prefix))
+    print(f"scan: {len(scan_flops)} scan flops in the netlist, {spares} of them spare flops outside the chains, "
+          f"{sum(lengths.values())} in the chain list")
 
     # Write the testbench and the file list
     cycles = max(lengths.values()) + WINDOW + 64

@@ -64,6 +64,8 @@ def edit_netlist(text, edit, members):
 
 
 def edit_chains(lines, edit):
+    if edit["edit"] == "list_spare":
+        return list_spare(lines, edit)
     if edit["edit"] != "remove_flop":
         sys.exit(f"selftest: unknown chain list edit {edit['edit']}")
     chain, position = edit["flop"]
@@ -82,6 +84,20 @@ def edit_chains(lines, edit):
     if not removed:
         sys.exit(f"selftest: no flop at chain {chain} position {position}")
     return kept
+
+
+def list_spare(lines, edit):
+    chain, position = edit["flop"]
+    edited = []
+    for line in lines:
+        words = line.split()
+        if len(words) == 4 and not line.startswith("#") and int(words[0]) == chain and int(words[1]) == position:
+            words[3] = edit["spare"]
+            line = " ".join(words)
+        edited.append(line)
+    if edited == lines:
+        sys.exit(f"selftest: no flop at chain {chain} position {position}")
+    return edited
 
 
 def main():
