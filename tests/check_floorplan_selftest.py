@@ -31,6 +31,47 @@ def component_lines(text, pattern, master="*"):
             and fnmatch.fnmatchcase(line.split()[2], master)]
 
 
+def nets_section(text):
+    return re.search(r"^NETS \d+ ;\n.*?^END NETS", text, re.S | re.M)
+
+
+def remove_components(text, pattern):
+    lines = component_lines(text, pattern)
+    if not lines:
+        sys.exit(f"selftest: no component matches {pattern}")
+    names = {line.split()[1] for line in lines}
+    for line in lines:
+        text = text.replace(line + "\n", "", 1)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    text = text.replace(count.group(0), f"COMPONENTS {int(count.group(1)) - len(names)} ;", 1)
+    nets = nets_section(text)
+    kept = re.sub(r"\( (\S+) \S+ \) ?", lambda match: "" if match.group(1) in names else match.group(0), nets.group(0))
+    return text[:nets.start()] + kept + text[nets.end():]
+
+
+def move_connection(text, inst, pin, target, connected=True):
+    """Take a pin off its net and, where the start of a target net entry is given, put it there."""
+    nets = nets_section(text)
+    section = nets.group(0)
+    connection = f"( {inst} {pin} )"
+    if connected and connection not in section:
+        sys.exit(f"selftest: {inst} {pin} is on no net")
+    section = section.replace(connection, "", 1)
+    if target:
+        start = section.index(target)
+        end = start + len(target)
+        section = section[:end] + f"{connection} " + section[end:]
+    return text[:nets.start()] + section + text[nets.end():]
+
+
+def net_entry_of(text, connection):
+    """Start of the net entry that holds a connection, up to the space after its name."""
+    section = nets_section(text).group(0)
+    index = section.index(connection)
+    start = section.rindex("\n    - ", 0, index)
+    return section[start:section.index(" ", start + 7) + 1]
+
+
 def edit_placed(text, case):
     die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     if case["edit"] == "move_pin":
@@ -50,6 +91,36 @@ def edit_placed(text, case):
         x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", macro).groups())
         mover = component_lines(text, "*", case["mover"])[0]
         return text.replace(mover, re.sub(r"\( -?\d+ -?\d+ \)", f"( {x + 8500} {y + 1080} )", mover), 1)
+    if case["edit"] == "move_group":
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        near_x, near_y = (value * units for value in case["near"])
+
+        def distance(line):
+            x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", line).groups())
+            return abs(x - near_x) + abs(y - near_y)
+        tie = min(component_lines(text, case["ties"]), key=distance).split()[1]
+        group = tie.rsplit("_", 1)[0]
+        print(f"selftest: moving {group} by {case['dx']} {case['dy']} um", flush=True)
+        for line in component_lines(text, f"{group}_*"):
+            x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", line).groups())
+            moved = f"( {x + round(case['dx'] * units)} {y + round(case['dy'] * units)} )"
+            text = text.replace(line, re.sub(r"\( -?\d+ -?\d+ \)", moved, line), 1)
+        return text
+    if case["edit"] == "remove_components":
+        return remove_components(text, case["name"])
+    if case["edit"] == "set_master":
+        line = component_lines(text, case["name"])[0]
+        words = line.split()
+        return text.replace(line, line.replace(f" {words[1]} {words[2]} ", f" {words[1]} {case['master']} ", 1), 1)
+    if case["edit"] == "untie_input":
+        return move_connection(text, case["name"], case["pin"], None)
+    if case["edit"] == "join_output":
+        load = component_lines(text, case["load"], case["load_master"])[0].split()[1]
+        target = net_entry_of(text, f"( {load} {case['load_pin']} )")
+        return move_connection(text, case["name"], case["pin"], target, connected=False)
+    if case["edit"] == "move_connection":
+        target = net_entry_of(text, f"( {case['next_to'][0]} {case['next_to'][1]} )")
+        return move_connection(text, case["name"], case["pin"], target)
     sys.exit(f"selftest: unknown edit {case['edit']}")
 
 
@@ -87,6 +158,12 @@ def edit_chains(text, case):
         first_words, second_words = lines[first].split(), lines[second].split()
         lines[first] = " ".join(first_words[:3] + second_words[3:])
         lines[second] = " ".join(second_words[:3] + first_words[3:])
+        return "\n".join(lines) + "\n"
+    if case["edit"] == "append_entry":
+        positions = [int(line.split()[1]) for line in lines if line.split()[:1] == [str(case["chain"])]]
+        last = max(index for index, line in enumerate(lines) if line.split()[:1] == [str(case["chain"])])
+        clock = lines[last].split()[2]
+        lines.insert(last + 1, f"{case['chain']} {max(positions) + 1} {clock} {case['name']}")
         return "\n".join(lines) + "\n"
     if case["edit"] != "move_chain_entry":
         sys.exit(f"selftest: unknown edit {case['edit']}")
@@ -154,8 +231,16 @@ def main():
             target.write_text(edit_chains(chains.read_text(), case))
             edited[edited.index("--chains") + 1] = str(target)
         code, statuses, output = run_check(edited)
-        if code == 1 and statuses.get(name) == "FAIL":
-            print(f"pass  {path.name}: {case['description']}: '{name}' fails as it should")
+        message = case.get("message", "")
+        found = next((line.strip() for line in output.splitlines()
+                      if message and line.startswith("      ") and message in line), "")
+        if code == 1 and statuses.get(name) == "FAIL" and (found or not message):
+            print(f"pass  {path.name}: {case['description']}: '{name}' fails as it should", flush=True)
+            if found:
+                print(f"      {found}", flush=True)
+        elif code == 1 and statuses.get(name) == "FAIL":
+            print(f"MISS  {path.name}: {case['description']}: '{name}' fails, but without '{message}'")
+            misses += 1
         else:
             print(f"MISS  {path.name}: {case['description']}: exit {code}, '{name}' {statuses.get(name, 'not reported')}")
             misses += 1
