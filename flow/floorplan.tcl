@@ -88,6 +88,21 @@ set core_height [expr {ceil(($die_height - $margins) / $row_height - 1e-6) * $ro
 set die_height [expr {$core_height + $margins}]
 set core_width [expr {round(($aspect_ratio * $die_height - $margins) / $site_width) * $site_width}]
 set die_width [expr {$core_width + $margins}]
+set solved_width $die_width
+set solved_height $die_height
+
+# Keep the frozen outline, if it starts placement near the planned utilization
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - $margins}]
+  set core_height [expr {$die_height - $margins}]
+  set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: solved die %.3f x %.3f um, frozen die %.3f x %.3f um at %.2f%% utilization" \
+    $solved_width $solved_height $die_width $die_height [expr {100 * $frozen_utilization}]]
+  if {abs($frozen_utilization - $core_utilization) > $frozen_utilization_tolerance} {
+    error "floorplan: the frozen die starts placement at [format %.2f [expr {100 * $frozen_utilization}]]%, too far from [expr {100 * $core_utilization}]%"
+  }
+}
 set outline [open $report_dir/outline.rpt w]
 puts $outline [format "cell_area_um2 %.3f" $cell_area]
 puts $outline [format "scan_growth_um2 %.4f" $scan_growth]
@@ -99,6 +114,8 @@ puts $outline [format "core_height_um %.3f" $core_height]
 puts $outline [format "die_width_um %.3f" $die_width]
 puts $outline [format "die_height_um %.3f" $die_height]
 puts $outline [format "die_ratio %.5f" [expr {$die_width / $die_height}]]
+puts $outline [format "solved_die_width_um %.3f" $solved_width]
+puts $outline [format "solved_die_height_um %.3f" $solved_height]
 puts $outline [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $outline
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -310,8 +310,9 @@ proc restitch_head_net {chain} {
 # nearest the flop on the part of the path that serves scan_out alone. Placement repair can put
 # the old last flop's functional loads on a buffer of that path, so the walk from the port stops
 # at the first net that has loads besides the path, and the buffers behind it stay with the logic.
-# Placement repair can also rebuffer the path with a pair of inverters, so inverters are passed
-# where the cells between the pin and the port invert an even number of times.
+# Placement repair can also rebuffer the path with inverters, one of them shared with the logic,
+# so the pin is taken where the cells between it and the port invert an even number of times, and
+# an inverter left without a load is removed with the buffers.
 proc restitch_tail_pin {chain} {
   global block restitch_scan_flop
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -320,6 +321,7 @@ proc restitch_tail_pin {chain} {
   }
   set net [$bterm getNet]
   set tail NULL
+  set even_tail NULL
   set inversions 0
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver NULL
@@ -332,10 +334,10 @@ proc restitch_tail_pin {chain} {
       }
     }
     if {$tail ne "NULL" && $loads > 1} {
-      if {$tail_inversions % 2} {
-        error "restitch: scan_out\[$chain\] leaves the logic behind an odd number of inverters"
+      if {$even_tail eq "NULL"} {
+        error "restitch: scan_out\[$chain\] leaves the logic through an inverter alone"
       }
-      return $tail
+      return $even_tail
     }
     if {$driver eq "NULL"} {
       error "restitch: scan_out\[$chain\] has no driver"
@@ -345,10 +347,10 @@ proc restitch_tail_pin {chain} {
       if {$tail eq "NULL"} {
         error "restitch: scan_out\[$chain\] has no buffer after its last flop"
       }
-      if {$tail_inversions % 2} {
-        error "restitch: scan_out\[$chain\] leaves its last flop behind an odd number of inverters"
+      if {$even_tail eq "NULL"} {
+        error "restitch: scan_out\[$chain\] leaves its last flop through an inverter alone"
       }
-      return $tail
+      return $even_tail
     }
     if {[string match INV* $master]} {
       incr inversions
@@ -356,7 +358,9 @@ proc restitch_tail_pin {chain} {
       error "restitch: scan_out\[$chain\] is driven through [$driver getName] ($master)"
     }
     set tail [$driver findITerm A]
-    set tail_inversions $inversions
+    if {$inversions % 2 == 0} {
+      set even_tail $tail
+    }
     set net [$tail getNet]
   }
   error "restitch: scan_out\[$chain\] passes more than 16 buffers"
@@ -481,7 +485,7 @@ for {set chain 0} {$chain < [llength $restitch_chains]} {incr chain} {
 }
 close $chain_file
 
-# Remove the buffers that placement repair had put on scan nets and that now drive nothing
+# Remove the buffers and inverters that placement repair had put on scan nets and that now drive nothing
 set removed 0
 set queue [dict keys $restitch_old_nets]
 while {[llength $queue] > 0} {
@@ -499,7 +503,7 @@ while {[llength $queue] > 0} {
       incr loads
     }
   }
-  if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
     continue
   }
   set input_net [[$driver findITerm A] getNet]
