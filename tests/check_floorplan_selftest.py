@@ -121,6 +121,16 @@ def edit_placed(text, case):
     if case["edit"] == "move_connection":
         target = net_entry_of(text, f"( {case['next_to'][0]} {case['next_to'][1]} )")
         return move_connection(text, case["name"], case["pin"], target)
+    if case["edit"] == "rename_component":
+        line = component_lines(text, case["name"])[0]
+        old = line.split()[1]
+        text = text.replace(line, line.replace(f"- {old} ", f"- {case['new_name']} ", 1), 1)
+        nets = nets_section(text)
+        section = nets.group(0).replace(f"( {old} ", f"( {case['new_name']} ")
+        return text[:nets.start()] + section + text[nets.end():]
+    if case["edit"] == "drop_dash":
+        line = component_lines(text, case["name"])[0]
+        return text.replace(line, line.replace("- ", "", 1), 1)
     sys.exit(f"selftest: unknown edit {case['edit']}")
 
 
@@ -131,6 +141,13 @@ def edit_floorplan(text, case):
         x1 = int(match.group(3)) + round(case["microns"] * units)
         return text.replace(match.group(0), f"DIEAREA ( {match.group(1)} {match.group(2)} ) ( {x1} {match.group(4)} )", 1)
     sys.exit(f"selftest: unknown edit {case['edit']}")
+
+
+def edit_settings(text, case):
+    if case["edit"] != "drop_setting":
+        sys.exit(f"selftest: unknown edit {case['edit']}")
+    lines = [line for line in text.splitlines() if line.split()[:2] != ["set", case["name"]]]
+    return "\n".join(lines) + "\n"
 
 
 def edit_chains(text, case):
@@ -188,13 +205,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", required=True, help="folder of bad-input cases")
     parser.add_argument("--work", required=True, help="scratch folder for edited inputs")
-    parser.add_argument("check", nargs=argparse.REMAINDER, help="-- command of the check, with --placed and --chains")
+    parser.add_argument("check", nargs=argparse.REMAINDER,
+                        help="-- command of the check, with --placed, --floorplan, --settings and --chains")
     args = parser.parse_args()
 
     command = args.check[1:] if args.check[:1] == ["--"] else args.check
     placed = Path(command[command.index("--placed") + 1])
     floorplan = Path(command[command.index("--floorplan") + 1])
     chains = Path(command[command.index("--chains") + 1])
+    settings = Path(command[command.index("--settings") + 1])
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -205,7 +224,7 @@ def main():
         print(output)
         sys.exit("selftest: the check gave no results on the design as built")
 
-    # Run it on each bad input and expect the named check to fail
+    # Run it on each bad input and expect the named check to fail, or the whole check to stop
     cases = sorted(Path(args.cases).glob("*.json"))
     if not cases:
         sys.exit(f"selftest: no cases in {args.cases}")
@@ -213,7 +232,8 @@ def main():
     for path in cases:
         case = json.loads(path.read_text())
         name = case["check"]
-        if clean.get(name) != "pass":
+        refused = name == "cannot run"
+        if not refused and clean.get(name) != "pass":
             print(f"MISS  {path.name}: '{name}' does not pass on the design as built, so the case decides nothing")
             misses += 1
             continue
@@ -222,6 +242,10 @@ def main():
             target = work / f"{path.stem}.def"
             target.write_text(edit_placed(placed.read_text(), case))
             edited[edited.index("--placed") + 1] = str(target)
+        elif case["file"] == "settings":
+            target = work / f"{path.stem}_settings.tcl"
+            target.write_text(edit_settings(settings.read_text(), case))
+            edited[edited.index("--settings") + 1] = str(target)
         elif case["file"] == "floorplan":
             target = work / f"{path.stem}_floorplan.def"
             target.write_text(edit_floorplan(floorplan.read_text(), case))
@@ -232,6 +256,16 @@ def main():
             edited[edited.index("--chains") + 1] = str(target)
         code, statuses, output = run_check(edited)
         message = case.get("message", "")
+        if refused:
+            found = next((line for line in output.splitlines()
+                          if line.startswith("check_floorplan: cannot run") and message in line), "")
+            if code == 2 and found:
+                print(f"pass  {path.name}: {case['description']}: the check stops as it should", flush=True)
+                print(f"      {found}", flush=True)
+            else:
+                print(f"MISS  {path.name}: {case['description']}: exit {code}, no 'cannot run' line with '{message}'")
+                misses += 1
+            continue
         found = next((line.strip() for line in output.splitlines()
                       if message and line.startswith("      ") and message in line), "")
         if code == 1 and statuses.get(name) == "FAIL" and (found or not message):
