@@ -114,7 +114,7 @@ synth: platform
 floorplan: synth
 	@mkdir -p $(OUT)/floorplan
 	@$(call STAMP,floorplan) --inputs $(NETLIST) $(SYNC_LIST) $(SDC_FILES) $(LAYOUT_COMMON) flow/layer_rc.tcl \
-	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power_grid.tcl flow/scan_swap.tcl \
+	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_1_1.txt flow/taps.tcl flow/power_grid.tcl flow/scan_swap.tcl \
 	  flow/layout_checks.tcl --values "$(LAYOUT_LIBS)" \
 	  --outputs $(FLOORPLAN_DB) $(FLOORPLAN_DEF) -- \
 	  $(call STAGE_RUN,flow/floorplan.tcl,$(LOGS)/floorplan.log)

@@ -70,3 +70,49 @@ foreach pair $halo_pairs {
 }
 puts [format "pins: %d halo pin pairs on every %d track of %s from x = %.3f um" [llength $halo_pairs] $halo_step \
   $pin_ver_layer [expr {[lindex $halo_tracks 0] / double($dbu)}]]
+
+# Put every signal pin back on the box of the frozen pin table
+# The pin placer weighs the netlist, so revision 1 moved 331 pins by up to a few um. The table
+# holds the pins of release 1.1, which chip integration has placed against.
+if {$frozen_pins ne ""} {
+  set table [open $frozen_pins r]
+  set frozen [dict create]
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pins: can't read the line '$line' of $frozen_pins"
+    }
+    dict set frozen [lindex $line 0] [lrange $line 1 end]
+  }
+  close $table
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $frozen $name]} {
+      error "pins: $name is not in $frozen_pins"
+    }
+    lassign [dict get $frozen $name] layer_name x_low y_low x_high y_high
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box getTechLayer] ne $layer || [$box xMin] != $x_low || [$box yMin] != $y_low || [$box xMax] != $x_high
+        || [$box yMax] != $y_high} {
+      incr moved
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
+    $bpin setPlacementStatus PLACED
+    dict unset frozen $name
+  }
+  if {[dict size $frozen] > 0} {
+    error "pins: [dict size $frozen] pins of $frozen_pins are no port, such as [lindex [dict keys $frozen] 0]"
+  }
+  puts "pins: $moved pins moved back to the boxes of $frozen_pins"
+}

@@ -11,11 +11,12 @@ set macro_masters {fakeram7_128x64 fakeregfile_64x64}
 set core_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 1.08
-# Release 1.1's die, kept from release 1.3 on so that the pins and the chip's sector column stay
-# as they are. The floorplan still solves the outline and stops if this one would start placement
+# Release 1.1's die and pins, kept from release 1.3 on so that the chip's sector column stays
+# as it is. The floorplan still solves the outline and stops if this die would start placement
 # more than half a point from core_utilization.
 set frozen_die {228.960 143.100}
 set frozen_utilization_tolerance 0.005
+set frozen_pins flow/pins_release_1_1.txt
 set plan_width 235.0
 set fifo_master fakeregfile_64x64
 set fifo_pattern {u_rx_align([0-3])\.u_fifo\.}
