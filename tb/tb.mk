@@ -84,23 +84,39 @@ saturation: $(TB_BUILD)/saturation_tb.f
 	  echo "saturation: 0 passed, 1 failed, see $$log"; grep -m 3 'BENCH FAIL\|%Error' $$log; exit 1; \
 	fi
 
-# Each counter check must fail on an RTL copy with one line changed, with the message its case expects
-COUNTER_FAULTS = $(sort $(wildcard tests/cases/counters/*.json))
+# Run each case of an RTL copy with one line changed: $(call FAULT_RUNS,cases,name). A case passes
+# when its run fails with the message that the case expects.
 FAULT = $(PYTHON) tb/rtl_fault.py
 
+define FAULT_RUNS
+@passed=0; failed=0; \
+for case in $(1); do \
+  work=$(TB_BUILD)/faults/$$(basename $$case .json); \
+  top=$$($(FAULT) --case $$case --field top); \
+  plusargs="$$($(FAULT) --case $$case --field plusargs) +period_ns=$(PERIOD_NS)"; \
+  rm -rf $$work; \
+  $(FAULT) --case $$case --out $$work --files $(TB_BUILD)/$$top.f || exit 1; \
+  ( $(call SIM_RUN,$$top,$$work/files.f,$$work/$$top,$$plusargs) ) >$$work/run.log 2>&1; \
+  if $(FAULT) --case $$case --judge $$work/run.log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+done; \
+echo "$(2): $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+.PHONY: revision-selftest
+
+# Each counter check must fail on its faulty RTL copy
+COUNTER_FAULTS = $(sort $(wildcard tests/cases/counters/*.json))
+
 counters-selftest: $(TB_BUILD)/clu_tb.f $(TB_BUILD)/ring_tb.f $(TB_BUILD)/saturation_tb.f
-	@passed=0; failed=0; \
-	for case in $(COUNTER_FAULTS); do \
-	  work=$(TB_BUILD)/faults/$$(basename $$case .json); \
-	  top=$$($(FAULT) --case $$case --field top); \
-	  plusargs="$$($(FAULT) --case $$case --field plusargs) +period_ns=$(PERIOD_NS)"; \
-	  rm -rf $$work; \
-	  $(FAULT) --case $$case --out $$work --files $(TB_BUILD)/$$top.f || exit 1; \
-	  ( $(call SIM_RUN,$$top,$$work/files.f,$$work/$$top,$$plusargs) ) >$$work/run.log 2>&1; \
-	  if $(FAULT) --case $$case --judge $$work/run.log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "counters-selftest: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+	$(call FAULT_RUNS,$(COUNTER_FAULTS),counters-selftest)
+
+# The bench's checks of the boundary bit, of cl_data while cl_valid is low and of the ID revision
+# must fail on RTL copies with the boundary or revision logic changed
+REVISION_FAULTS = $(sort $(wildcard tests/cases/revision/*.json))
+
+revision-selftest: $(TB_BUILD)/clu_tb.f
+	$(call FAULT_RUNS,$(REVISION_FAULTS),revision-selftest)
 
 # Configuration transfer cut by presetn, at 100 MHz and, in the self-test, at a pclk shorter than three clk periods
 TRANSFER_PCLK_NS ?= 10.0
