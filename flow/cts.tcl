@@ -90,6 +90,38 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
+# Take the spare flops off the clock roots, noting the registers that share each root
+# As sinks of the root the spare flops, spread over the whole core, made the tree 25 ps slower.
+# Hung on register leaves once the tree is built, they are clocked with their neighbours and a
+# fix that uses one still needs no change to the tree.
+set spare_clocks {}
+set root_registers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "cts: spare flop [$inst getName] has no clock"
+  }
+  set net_name [$net getName]
+  if {![dict exists $root_registers $net_name]} {
+    set registers {}
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[regexp {^(SDF|DFF)} [[$load_inst getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"
+          && ![string match ${spare_prefix}_* [$load_inst getName]]} {
+        lappend registers $load
+      }
+    }
+    dict set root_registers $net_name $registers
+  }
+  lappend spare_clocks [list $iterm $net_name]
+  $iterm disconnect
+}
+puts "cts: [llength $spare_clocks] spare flops taken off the clock roots"
+
 # Build the trees of clk and pclk
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(PNR_CTS_ARGS)
@@ -158,6 +190,37 @@ foreach entry $macro_clocks {
 }
 global_connect
 puts "cts: [dict size $macro_buffers] macros clocked from leaf buffers of their own"
+
+# Hang each spare flop on the leaf of the nearest register of its root
+foreach entry $spare_clocks {
+  lassign $entry iterm net_name
+  lassign [[$iterm getInst] getLocation] spare_x spare_y
+  set nearest NULL
+  set nearest_distance 0
+  foreach register [dict get $root_registers $net_name] {
+    lassign [[$register getInst] getLocation] x y
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $register
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "cts: no register shares the clock root of [[$iterm getInst] getName]"
+  }
+  set leaf [$nearest getNet]
+  set leaf_driver NULL
+  foreach other [$leaf getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_driver [$other getInst]
+    }
+  }
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    error "cts: the register leaf next to [[$iterm getInst] getName] has no tree buffer"
+  }
+  $iterm connect $leaf
+}
+puts "cts: [llength $spare_clocks] spare flops hung on register leaves"
 
 # Give a buffer to each gated clock that the tree builder left without one
 # A small gated clock can keep its gate as the only driver, which counts as no tree.
