@@ -7,7 +7,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help flow checks ci tool-versions signoff-function signoff-early signoff signoff-scripts readme-images
+.PHONY: help flow checks ci tool-versions signoff-function signoff-early signoff signoff-clu signoff-scripts readme-images
 
 help:
 	@echo "make platform                  macro library of the release in build/platform"
@@ -78,8 +78,10 @@ signoff-scripts: handoff
 	$(MAKE) xcheck ring check-floorplan check-floorplan-final check-vt equivalence-final wrap-link wrap-link-selftest \
 	  handoff-check handoff-check-selftest closure-report
 
-# Release 1.1 signed off first, then ECO 1 on its routed database
-signoff: signoff-scripts
+# The sign-off and the project's scripts on the same layout; make -j2 signoff runs them side by side
+signoff: signoff-scripts signoff-clu
+
+signoff-clu: handoff
 	$(SIGNOFF) run signoff/clu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/clu
 
 signoff-early: place
