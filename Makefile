@@ -47,6 +47,7 @@ help:
 	@echo "make signoff-function          sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make signoff-early             sign-off of constraints and taps on the placed design"
 	@echo "make signoff                   GDS and hand-off views, the project's scripts and the sign-off"
+	@echo "make spare-image               picture of the die with the spare cell groups marked"
 	@echo "make readme-images             the small layout pictures of doc/images"
 	@echo "make ci                        the checks of continuous integration"
 	@echo "make tool-versions             versions of the tools, as tools/README.rst lists them"
@@ -68,9 +69,10 @@ signoff-function:
 	  --out $(BUILD)/signoff/function
 
 # Small pictures for the documents, with a 64-colour palette
-readme-images: image routed-image
+readme-images: image routed-image spare-image
 	convert $(PLACED_IMAGE) -resize 50% -colors 64 PNG8:doc/images/clu_placed.png
 	convert $(ROUTED_IMAGE) -colors 64 PNG8:doc/images/clu_routed.png
+	convert $(SPARE_IMAGE) -colors 64 PNG8:doc/images/clu_spares.png
 
 # Project scripts on the final layout, then the whole sign-off
 signoff-scripts: handoff

@@ -175,5 +175,27 @@ if {$mode eq "func" && $corner eq "slow"} {
   close $hold_file
 }
 
+# Count the register endpoints by setup slack, for the reach of the spare cells
+# A fix that adds one spare gate costs up to 100 ps at the slow corner (plan, section Spare cells).
+set share_file [open $report_dir/setup_share_$tag.rpt w]
+set shares [dict create]
+set register_ends 0
+foreach path [find_timing_paths -path_delay max -to $register_data -group_path_count 1000000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  incr register_ends
+  foreach bound {50 100 140 200} {
+    if {$slack >= $bound} {
+      dict incr shares $bound
+    }
+  }
+}
+puts $share_file [format "%-14s %8s %8s" "setup slack" endpoints share]
+foreach bound {50 100 140 200} {
+  set count [expr {[dict exists $shares $bound] ? [dict get $shares $bound] : 0}]
+  puts $share_file [format "%-14s %8d %7.1f%%" ">= $bound ps" $count [expr {100.0 * $count / $register_ends}]]
+}
+puts $share_file [format "%-14s %8d" "register ends" $register_ends]
+close $share_file
+
 puts [format "closure_report: %s at %s, setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]

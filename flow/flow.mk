@@ -187,7 +187,7 @@ eco: route
 	@cat $(ECO_DIR)/reports/summary.rpt
 
 # Final database, DEF, abstract, netlist and GDS
-.PHONY: final handoff routed-image
+.PHONY: final handoff routed-image spare-image
 
 final: $(FINAL_STAGE)
 	@mkdir -p $(FINAL_DIR)
@@ -245,6 +245,18 @@ routed-image: final
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(ROUTED_IMAGE) \
 	  $(OPENROAD) -no_splash -exit flow/routed_image.tcl > $(LOGS)/routed_image.log 2>&1 || { tail -20 $(LOGS)/routed_image.log; exit 1; }
 	@echo "image: $(ROUTED_IMAGE)"
+
+# Picture of the die with a rectangle on each spare cell group
+SPARE_IMAGE := $(OUT)/images/$(TOP)_spares.png
+
+spare-image: final
+	@mkdir -p $(dir $(SPARE_IMAGE))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(OUT)/images/$(TOP)_die.png \
+	  IMAGE_MARKS=$(OUT)/images/spare_groups.draw \
+	  $(OPENROAD) -no_splash -exit flow/spare_image.tcl > $(LOGS)/spare_image.log 2>&1 || { tail -20 $(LOGS)/spare_image.log; exit 1; }
+	convert $(OUT)/images/$(TOP)_die.png -fill '#ff3030' -stroke '#ffff00' -strokewidth 1 \
+	  -draw "$$(tr '\n' ' ' < $(OUT)/images/spare_groups.draw)" $(SPARE_IMAGE)
+	@echo "image: $(SPARE_IMAGE)"
 
 # Project checks of the placed design
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -347,3 +359,4 @@ closure-report: view-slow view-fast
 	  || { cat $(CLOSURE_DIR)/hold_cause.rpt; exit 1; }
 	@head -14 $(CLOSURE_DIR)/hold_cause.rpt
 	@cat $(CLOSURE_DIR)/ports_*.rpt $(CLOSURE_DIR)/clocks_*.rpt $(CLOSURE_DIR)/hold_cells.rpt
+	@cat $(CLOSURE_DIR)/setup_share_func_slow.rpt
