@@ -32,6 +32,7 @@ help:
 	@echo "make checks                    all checks of the layout flow"
 	@echo "make saturation                every counter past its largest value, on the RTL"
 	@echo "make counters-selftest         the counter checks on RTL copies with one fault each"
+	@echo "make revision-selftest         the bench's revision 1 checks on RTL copies with the boundary or revision logic changed"
 	@echo "make owner-depth               the deepest seed-list entry that shares a bin with the first seed"
 	@echo "make owner-depth-selftest      the depth proof on a claim one entry too shallow"
 	@echo "make transfer                  presetn at every cycle of a configuration transfer"
@@ -57,7 +58,7 @@ flow: place image
 checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftest check-layout-selftest \
   check-vt equivalence scan-sim scan-sim-selftest xcheck xcheck-selftest check-scan-tree check-scan-tree-selftest
 
-ci: checks hold-cause-selftest model-test bench ring saturation counters-selftest owner-depth owner-depth-selftest \
+ci: checks hold-cause-selftest model-test bench ring saturation counters-selftest revision-selftest owner-depth owner-depth-selftest \
   transfer transfer-selftest signoff-function signoff-early
 
 # Sign-off command runs, each in its own folder
