@@ -107,6 +107,66 @@ FF in ``func`` (358.3 ps and 493.6 ps on other bits at release 1.1), from
 ``make closure-report`` on the layout of ECO 1. Release 1.1's figures in the
 sections below hold for revision 1 but where this table says otherwise.
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 1 laid out anew, with spare cells for fixes in the
+metal layers alone (*Combahee-CLU plan*, section Spare cells). The function is
+that of release 1.2, and so are the die, the signal pins, the macro
+placement, the power grid and the constraints. The LEF abstract of release
+1.3 was compared with release 1.2's, built from commit ``3b22b88`` in a
+scratch clone, and is identical byte for byte (SHA-256
+``24f5e2447701e02dd863af817e5bf97eeaa5b3ffb437e009de3b2c0d8686a3be``, as for
+releases 1.1 and 1.2). A chip floorplan built for release 1.1 or 1.2 takes
+release 1.3 as it is.
+
+The cells, the clock tree and the wires inside the block are new, so the
+timing views change. The Liberty views of both releases were compared pin by
+pin: for each pin, the largest change of any delay or constraint arc at the
+table's smallest input slew and load, with release 1.2's table interpolated at
+release 1.3's break points. Both views have the same 2,598 arcs on the same
+pins. Negative figures are faster outputs or easier inputs in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Ports
+     - SS, median (range) in ps
+     - FF, median (range) in ps
+   * - ``cl_data``, ``cl_valid``, clock to output
+     - -15.8 (-66.6 to +29.6)
+     - -7.8 (-35.1 to +12.5)
+   * - ``halo_*_tx_*``, clock to output
+     - -12.8 (-35.2 to +1.8)
+     - -10.3 (-23.1 to +0.5)
+   * - ``halo_*_rx_*``, setup and hold
+     - -6.7 (-50.8 to +54.1)
+     - -5.4 (-23.5 to +16.9)
+   * - ``rx*``, setup and hold
+     - +24.2 (-43.2 to +66.6)
+     - +8.1 (-14.8 to +27.7)
+   * - ``apb_addr``, ``apb_wdata``, ``apb_sel``, ``apb_write``, ``apb_enable``
+     - -39.2 (-95.2 to +37.2)
+     - -20.9 (-44.0 to +16.5)
+   * - ``apb_rdata``, ``apb_ready``, clock to output
+     - -8.1 (-22.9 to +5.8)
+     - -3.6 (-10.6 to +2.2)
+   * - ``scan_in``
+     - -10.1 (-164.4 to +106.3)
+     - -5.9 (-95.6 to +56.5)
+   * - ``scan_out``
+     - -25.9 (-102.1 to +32.7)
+     - -17.0 (-68.6 to +24.8)
+
+The ``clk`` tree of release 1.3 reaches its registers 12 to 14 ps earlier at
+SS than release 1.2's (routed clock report), so most outputs come earlier and
+the stream inputs need up to 67 ps more setup or hold at SS within their
+600 ps budget. Every port still meets
+its budget in the sign-off of release 1.3 (run signoff-9). The wrap-around
+halo link, timed by ``make wrap-link`` on release 1.3's views, has +297.9 ps
+of setup at SS and +186.2 ps of hold at FF at its worst (sections below).
+
 Placement in the column
 -----------------------
 

@@ -292,6 +292,17 @@ With A\ :sub:`cells` = 9,887.5 um\ :sup:`2` (53,909 synthesized cells,
 Up to run signoff-5 the flow made the core 1.6 to 1 and the die 1.589 to 1
 (228.204 by 143.640 um).
 
+From release 1.3 the die and the signal pins are frozen at release 1.1's, so
+that the chip's sector column and the blocks around it need no change.
+Revision 1 synthesizes to 9,911.4 um\ :sup:`2` of cells, for which the
+equation gives a die of 229.392 by 143.370 um (one row and eight sites more).
+The flow still solves it, and keeps the frozen die as long as that starts
+placement within half a point of 52%: revision 1 starts at 52.01%. The pin
+placer weighs the netlist, so it moved 331 pins of revision 1 by a few um.
+The floorplan therefore puts every signal pin back on its box in a pin table
+that ``scripts/pin_table.py`` wrote from release 1.1's floorplan, and stops if
+a port is missing from the table or the table names a pin that is no port.
+
 The layout follows the data from west to east:
 
 #. The four FIFOs stand in a column along the west edge, mirrored so that
@@ -327,6 +338,140 @@ The layout follows the data from west to east:
      - ``halo_s_tx_*``, ``halo_s_rx_*``, then ``apb_*``, ``scan_*``,
        ``test_mode``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,
        ``sector_id``
+
+Spare cells
+-----------
+
+Release 1.3 and later carry spare cells, so that a fix found after the base
+layers are made can be wired in the metal layers alone. The cells stand in
+groups. Each group is a small set of the gates that a fix is likely to need,
+its own tie cell, and two spare flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells in a group
+     - Typical use
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+   * - ``INVx2``
+     - 2
+     - inversion, or the select of a multiplexer
+   * - ``BUFx2``, ``BUFx4f``
+     - 1 each
+     - a repeater or a stronger driver on a moved load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general two-input logic
+   * - ``NOR3x1``, ``AND4x1``, ``OR4x1``, ``OR2x2``, ``OA21x2``
+     - 1 each
+     - address decodes, enables and qualifiers (the kinds of ECO 1)
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - gated selects and enables
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer, with a spare inverter on its select, since
+       the library has no multiplexer cell
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - comparisons, parity and count corrections
+   * - ``SDFHx1`` on ``clk``
+     - 2
+     - a new register stage or flag
+   * - ``SDFHx1`` on ``pclk``
+     - 2, in groups beside ``pclk`` registers only
+     - a new APB register bit
+
+Every cell is RVT, the library's main flavor, because a change of Vt is a
+change of the base layers. A group is 23 cells and 2.989 um\ :sup:`2`, or 25
+cells and 3.718 um\ :sup:`2` with the ``pclk`` flops.
+
+Reach
+~~~~~
+
+A spare gate that joins a path adds its own delay and a detour of wire. With
+the spare at distance d from the register that the fix serves, the detour is
+at most 2d beyond the path's own route. At the slow corner an x1 gate charges
+about 6.4 ps for each fF of load (``NAND2x1``, rising output), and a signal
+wire on M2 to M4 carries about 0.17 fF/um, so the detour costs about 1.1 ps
+for each um, and the wire's own resistance adds under 3 ps at 30 um. One
+``AND4x1``, the slowest of the group's logic gates, takes about 45 ps at the
+slow corner with one gate as its load. A bound of 25 um (Manhattan) from every
+register to a spare of each kind therefore costs a fix at most 45 + 2 x 25 x
+1.1 = 100 ps, 9% of the 1,111 ps cycle. With the 40 ps that setup repair aims
+past the limit, such a fix fits every path with at least 140 ps of setup
+slack at the slow corner, which holds for SLACK_SHARE of the register
+endpoints of the block in run RUN_NAME.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Fixes are most likely where the function is still settling and where the
+block meets the chip: the cluster lanes and merge, the record output
+(``u_cluster_out`` and the ``cl_*`` ports), the seed finder, the halo
+arbitration and its ports (``u_halo``), the APB registers and the binners.
+The placement stage therefore puts one group at the centre of the registers
+of each of these 12 units, and gives their registers a planning reach of
+18 um, so that they have groups closer than the bound. The registers of the
+histogram, the cell-store ports, the receive path and the synchronizers get a
+planning reach of 22 um. The stage then sweeps from west to east: it takes the
+westmost register without a group within its planning reach, and adds a
+group at the centre of the uncovered registers within that reach of it. The
+3 um between the planning reaches and the bound leave room for the spread of
+a group (about 3 um by 1.4 um) and for legalization. Each ``pclk`` register
+without a ``pclk`` flop within its reach gives its nearest group the two
+``pclk`` flops. All locations come from queries of the placed registers and
+of the rows, so they follow the placement when the RTL changes.
+
+On the layout of revision 1 the stage places 67 groups: 12 at the unit
+centres and 55 from the sweep, one of them (beside the APB registers) with
+``pclk`` flops. That is 1,543 cells and 201.0 um\ :sup:`2`, 1.89% of the
+10,638.5 um\ :sup:`2` of the other standard cells (function, port buffers,
+repair and hold cells and clock tree, taps left out, as the sign-off counts
+them) in run signoff-9. The figure follows from the bound: 67 groups is what
+covers every register, and a group holds one set of each kind. The farthest
+register from a spare of some kind is 23.1 um away on the final layout.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each group has one ``TIELOx1`` that drives every input of its gates and the
+D, SI and SE pins of its flops (56 pins), on a net of its own
+(``spare_g``\ *NN*\ ``_low``). A fix frees an input by cutting its wire to
+that net in metal. Every output is left unconnected. The gates, the tie cells
+and the tie nets are marked dont-touch, so that repair neither sizes nor
+removes them. The flops are left free, because the tree builder stops on a
+dont-touch sink.
+
+The spare flops are on the clock trees, so a fix that uses one needs no
+change to the tree. They join their clock root at placement, are taken off it
+while the tree is built, and are then hung on the leaf net of the nearest
+register of the same root. As sinks of the root they made the ``clk`` tree
+about 25 ps slower, because they are spread over the whole core: its latency
+at the tree stage was 326.5 to 346.9 ps, against 301.8 to 320.4 ps with the
+spare gates alone. Hung on register leaves, it is 274.7 to 296.7 ps (run
+signoff-9, section Clock tree). A leaf then drives one or two more clock
+pins, which the timer sees.
+
+The spare flops are not in the scan chains. The chains keep their lengths
+(1,117 or 1,118 for ``clk`` and 129 for ``pclk``) and their leaf order, the
+tester's patterns do not change, and the scan shift simulation flushes
+exactly the function's 16,885 scan flops. A spare flop in shift mode loads
+its tied D input and holds 0. A fix that makes a spare flop part of the
+function can also link it into a chain in metal (its SI from a chain's flop,
+its output to the next flop's SI), at the cost of one more cycle in that
+chain.
+
+The floorplan and scan check holds the placed spares to this plan: the count
+of each kind in each group, every input on its own group's tie, no load on
+any output, each spare flop on the clock that its name gives, no spare flop
+in a chain, and the 25 um bound from every register to a spare of each kind
+(and to a ``pclk`` spare flop from every ``pclk`` register). The spare cells
+are not part of the planned size (section Size) and do not move the seed-list
+depth.
 
 Power grid
 ----------
@@ -448,6 +593,39 @@ comparators and the slot counters. Each step of ``SEED_DEPTH`` moves about
 
 Synthesis maps to RVT and LVT cells. Timing repair alone may use SLVT, and a
 project script holds SLVT under 25% of the instances.
+
+The placed block of revision 1 (run signoff-9) holds these instances, as
+``scripts/instance_count.py`` sorts them by name on the final DEF. The spare
+cells (section Spare cells) stand apart from the rest and are not part of the
+planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Instances
+     - Area (um\ :sup:`2`)
+   * - Function (synthesized cells, resized in place)
+     - 53,383
+     - 9,876.9
+   * - Port buffers
+     - 628
+     - 45.8
+   * - Repair buffers and rebuilt logic
+     - 4,762
+     - 402.6
+   * - Hold cells
+     - 657
+     - 50.4
+   * - Clock tree
+     - 1,135
+     - 262.8
+   * - Taps and row ends
+     - 5,221
+     - 152.2
+   * - Spare cells
+     - 1,543
+     - 201.0
 
 Seed-list depth
 ---------------
