@@ -204,10 +204,15 @@ final: $(FINAL_STAGE)
 handoff: final routed-image $(foreach corner,$(VIEW_CORNERS),view-$(corner)) $(foreach mode,$(MODES),sdc-$(mode))
 	@ls -l $(FINAL_DIR)/$(TOP).* $(FINAL_DIR)/$(TOP)_*
 
-# Liberty and SPEF of each corner, each written in a session with that corner alone
-view-%: final
+# Constraints of the views, written once for both corners
+VIEW_SDC := $(FINAL_DIR)/sdc_views/$(basename $(notdir $(FUNC_SDC)))_views.sdc
+
+$(VIEW_SDC): $(FUNC_SDC) flow/view_sdc.py
 	@$(PYTHON) flow/view_sdc.py --out-dir $(FINAL_DIR)/sdc_views $(FUNC_SDC)
-	@VIEW_CORNER=$* VIEW_SDC=$(FINAL_DIR)/sdc_views/$(basename $(notdir $(FUNC_SDC)))_views.sdc \
+
+# Liberty and SPEF of each corner, each written in a session with that corner alone
+view-%: final $(VIEW_SDC)
+	@VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) \
 	  VIEW_SPEF=$(FINAL_DIR)/$(TOP)_$*.spef VIEW_LIB=$(FINAL_DIR)/$(TOP)_$*.lib \
 	  $(call STAMP,view_$*) --inputs $(FINAL_DB) $(SDC_FILES) $(CORNER_COMMON) flow/views.tcl flow/view_sdc.py \
 	  --values "$(LAYOUT_LIBS)" "$(FAST_LIBS)" --outputs $(FINAL_DIR)/$(TOP)_$*.spef $(FINAL_DIR)/$(TOP)_$*.lib -- \
