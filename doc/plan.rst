@@ -433,7 +433,8 @@ centres and 55 from the sweep, one of them (beside the APB registers) with
 repair and hold cells and clock tree, taps left out, as the sign-off counts
 them) in run signoff-9. The figure follows from the bound: 67 groups is what
 covers every register, and a group holds one set of each kind. The farthest
-register from a spare of some kind is 23.1 um away on the final layout.
+register from a spare of some kind is 23.1 um away on the placed layout and
+23.5 um on the final layout.
 
 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
