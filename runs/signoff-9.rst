@@ -149,9 +149,11 @@ tree, and the hold cells on the stream and halo inputs almost doubled for the
 same reason: these inputs have a 0 ps least delay against a reference
 register, and their registers are now reached earlier. Routed wire fell by
 12,032 um, and the setup repair used fewer SLVT cells, so leakage fell by
-0.04 mW. The spare cells add only their leakage to the power, since nothing
-drives them. The power rose by 0.18 mW, most of it in the clock tree and
-clock gates (3.47 mW against 3.41 mW).
+0.04 mW. The spare cells take 0.146 mW of the power (the sign-off's
+``instances.tsv``), nearly all of it the internal power of the 136 spare
+flops, whose clock pins toggle with their leaves; their leakage is 0.2 uW at
+the typical corner, where the sign-off computes power. The power rose by
+0.18 mW in all.
 
 Spare cells
 -----------

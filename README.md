@@ -138,8 +138,9 @@ bench's `test=workload` run at the typical corner, with the macros' figure
 raised by what the sign-off adds for them (the specification's assumed 1.2 mW
 for each `fakeram7_128x64` and 1.5 mW for each `fakeregfile_64x64`) on top of
 their own typical-only Liberty power. So the macros' figure, the total and the
-IR drop computed from it are pessimistic estimates. The spare cells add only
-their leakage, since nothing drives them.
+IR drop computed from it are pessimistic estimates. The spare cells take
+0.146 mW of it, nearly all in the clock pins of the 136 spare flops, and
+0.2 uW of leakage at the typical corner.
 
 ## Open items and known weaknesses
 
