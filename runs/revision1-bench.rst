@@ -203,6 +203,18 @@ either. The draw therefore says nothing about that logic, and
 ``make revision-selftest`` stands in with its nine faults, all caught. No
 other draw (``--seed``) was run.
 
+The lock
+--------
+
+``signoff lock`` passes on the main sources, whose RTL is exactly release
+1.1's with ECO 1's RTL patch applied, and fails on a clone of commit
+``3b22b88``, whose ``rtl/`` is still release 1.1's:
+
+::
+
+   fail files: 3 of 28 locked files are missing or changed: rtl/apb_regs.sv, rtl/clu_pkg.sv, rtl/cluster_out.sv
+   LOCK FAIL
+
 Not run and open
 ----------------
 
@@ -211,9 +223,9 @@ Not run and open
   and no whole sign-off, layout or flow step was run.
 * The benches ran in Verilator only. The bench's ``test=test_mode`` run was
   not run in the four-state simulator here (*Run test-mode* gives that run).
-* ``make revision-selftest`` is not yet part of ``make ci``, and the checks of
-  the vectors (bit 126 against the seed column, the ID revision) have no make
-  target that sees them fail.
+* The checks of the vectors (bit 126 against the seed column, the ID
+  revision) have no make target that sees them fail. ``make
+  revision-selftest`` joined ``make ci`` after this run.
 * The ring testbench names no field in its failures and does not check its
   vectors' bit 126 against the seed column. A wrong bit 126 still fails its
   comparison of the whole record.
