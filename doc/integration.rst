@@ -165,7 +165,9 @@ the stream inputs need up to 67 ps more setup or hold at SS within their
 600 ps budget. Every port still meets
 its budget in the sign-off of release 1.3 (run signoff-9). The wrap-around
 halo link, timed by ``make wrap-link`` on release 1.3's views, has +297.9 ps
-of setup at SS and +186.2 ps of hold at FF at its worst (sections below).
+of setup at SS and +186.2 ps of hold at FF at its worst. The sections below
+give release 1.1's timing (run signoff-7), which this table updates for
+release 1.3, and the hand-off views of release 1.3 carry its own figures.
 
 Placement in the column
 -----------------------
