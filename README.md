@@ -36,17 +36,22 @@ byte (*Combahee-CLU integration notes*, section Release 1.3). The plan
 (section Spare cells) derives the kinds, counts and places of the spares.
 
 The whole sign-off of the layout, with `--record`, ended in SIGNOFF PASS
-with 28 checks passed and 6 not applicable, in 56 minutes (run signoff-9, *Run signoff-9: revision 1 with spare cells*), and the
-project's scripts passed on the same layout. From a clean clone of `13e9ce6`
-with `build/` empty, `make signoff` and then
-`signoff run signoff/clu.toml --release` are being run (run release-1.3).
+with 28 checks passed and 6 not applicable, in 56 minutes (run signoff-9,
+*Run signoff-9: revision 1 with spare cells*), and the project's scripts
+passed on the same layout. From a clean clone of `13e9ce6`
+with `build/` empty, `make -j2 signoff` (38 minutes) and then
+`signoff run signoff/clu.toml --release` (38 minutes) both ended in SIGNOFF
+PASS with 29 checks passed, and the project's scripts passed (run
+release-1.3). The clone rebuilt run signoff-9's final DEF byte for byte
+(SHA-256 `a3b740d1aa7f01b26d2c48de995a77381e5eda8d4287f9be9bfe56783c8e65ec`).
+The commits after `13e9ce6` change only documents and run records.
 
 Earlier releases rebuild from their own commits. Clone the repository, run
 `git checkout COMMIT`, and run `make signoff` with `build/` empty:
 
 | Release | Commit | What it is | Final DEF, SHA-256 |
 |---|---|---|---|
-| 1.3 | `13e9ce6` | revision 1 laid out anew with spare cells | (release runs in progress) |
+| 1.3 | `13e9ce6` | revision 1 laid out anew with spare cells | `a3b740d1aa7f01b26d2c48de995a77381e5eda8d4287f9be9bfe56783c8e65ec` |
 | 1.2 | `3b22b88` | revision 1 as ECO 1 on release 1.1's routed block (`signoff/clu_eco1.toml`, also signed off by its `make signoff`) | `65965189792e75c98248d8c3d7a5ca1f0ba278041ee482d4b81e047ebb828329` |
 | 1.1 | `8c522e2` | revision 0, scan chains restitched along the clock tree | `5af23f47836bb6ca385499b1fbc186dc72603979a4f5a51cb283efc4db862d43` |
 | 1.0 | `57c6f1d` | revision 0, first release | `a4ab3d9d418b06bbe132c98678fd8b83dd9760c8d0424076071f022eaaa7554f` |
@@ -187,7 +192,8 @@ These stand open at release 1.3.
   transfer testbench saw the first failure at three.
 * The sign-off's own notes: the ASAP7 DRC deck ran on 69 of the die's 345 windows, and LVS traced metal and vias without extracting devices.
 * The sign-off's one-thread timing audit took 48.6 minutes in run
-  signoff-9, against a time-out of 180 minutes (`patience = 3`).
+  signoff-9 and 33.5 and 38.1 minutes in the release runs, against a
+  time-out of 180 minutes (`patience = 3`).
 * `make ci` took 23.6 minutes on a clean clone of commit `265939f`, beside
   run signoff-9 and the project's scripts. It has not yet been timed on a
   quiet machine.
@@ -223,7 +229,7 @@ netlist, SPEF and SDC by mode), then runs the project's scripts on the final
 layout (`make signoff-scripts`, including the wrap-around link timing, the
 view check and the closure report) and the whole sign-off with
 `signoff/clu.toml` (`make signoff-clu`). `make -j2 signoff` runs those two
-side by side. The sign-off alone took 56 minutes in run signoff-9.
+side by side, and took 38 minutes for release 1.3 with `build/` empty.
 
 ## Hand-off
 
