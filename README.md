@@ -194,9 +194,10 @@ These stand open at release 1.3.
 * The sign-off's one-thread timing audit took 48.6 minutes in run
   signoff-9 and 33.5 and 38.1 minutes in the release runs, against a
   time-out of 180 minutes (`patience = 3`).
-* `make ci` took 23.6 minutes on a clean clone of commit `265939f`, beside
-  run signoff-9 and the project's scripts. It has not yet been timed on a
-  quiet machine.
+* `make ci` takes 22 minutes on a quiet machine, against the 20 minutes
+  aimed at. The bench's revision 1 checks on faulted RTL copies
+  (`make revision-selftest`) added about four and a half minutes of it, and
+  ECO 1's checks, which left it, about two.
 
 The `test=test_mode` run of the bench, which failed under the project's
 four-state simulator at release 1.2, was a bench fault: the bench set both
@@ -221,7 +222,10 @@ revision 1 checks on faulted RTL copies (`make revision-selftest`), the
 owner-test depth proof with its self-test, the configuration-transfer
 testbench with its self-test, the sign-off command's function checks (lock,
 design, bench, coverage, mutants) and its early constraint check on the
-placed design. It took 23.6 minutes on a clean clone of commit `265939f`, beside a whole sign-off and the project's scripts.
+placed design. It took 22.0 minutes on a clean clone of commit `9d9fe55` with nothing
+else running on the machine, 23.6 minutes on a clean clone of `265939f`
+beside a whole sign-off and the project's scripts, and 25.8 minutes on a
+clone of `43bc586` beside a timing audit and then a release build.
 
 `make signoff` builds the block from the checkout to GDS and its hand-off
 views (`make handoff`: GDS, LEF, Liberty at the slow and fast corners,
