@@ -619,7 +619,9 @@ the wait goes on until the APB side has left its reset.
 While ``presetn`` is low, ``apb_ready`` is 0 and no access completes. After it
 rises the APB registers hold their reset values, and the whole set is sent to
 the core, so both copies agree from the next event taken. The core's events
-in flight are not disturbed. A transfer under way when ``presetn`` falls is
+in flight are not disturbed, and the counters keep their values. ``STATUS``
+bit 1 and the refusal of counter reads follow the core alone, so ``presetn``
+changes neither. A transfer under way when ``presetn`` falls is
 cut off, and the core then holds either its previous set or the transferred
 one, never a mix, because the transfer data stand in registers that
 ``presetn`` does not reset, and the next transfer loads them at the second
@@ -629,8 +631,14 @@ longer than four ``clk`` periods. An access that starts in the first cycle after
 ``presetn`` rises waits until the synchronized reset is released, and then
 completes normally.
 
-A counter read in progress when ``rst_n`` falls completes with
-``apb_slverr``.
+Let *p* be the third rising edge of ``pclk`` after ``rst_n`` falls, or the
+fourth when no rising edge of ``clk`` comes between the fall and the first of
+them. ``STATUS`` bit 1 reads 1 in every read whose first access cycle begins
+at *p* or later, until the core has received the configuration. A counter read
+in progress when ``rst_n`` falls completes with ``apb_slverr`` and reads 0.
+The only exception is a read whose ``apb_ready`` rises at an edge before *p*,
+which completes normally and returns the count from before the fall. A
+response already on the bus when ``rst_n`` falls does not change.
 
 Test
 ----

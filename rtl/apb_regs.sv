@@ -23,6 +23,8 @@ module apb_regs
   output logic        held_clear,
   input  logic        config_acknowledge,
   input  logic        core_ready,
+  input  logic        core_reset_report,
+  output logic        core_reset_taken,
   output logic        counter_request,
   output logic [3:0]  counter_select,
   input  logic        counter_acknowledge,
@@ -45,8 +47,7 @@ module apb_regs
   logic        write_seed_threshold;
   logic        write_latency;
   logic        write_clear;
-  logic        core_ready_previous;
-  logic        core_reset_seen;
+  logic        core_down;
   logic        start_transfer;
   logic [15:0] cell_threshold;
   logic [15:0] seed_threshold;
@@ -58,6 +59,9 @@ module apb_regs
   assign word_address = apb_addr[11:2];
   assign counter_address = (word_address[9:4] == ADDRESS_COUNTERS[9:4]) & (word_address[3:0] < 4'(COUNTERS));
   assign latency_in_range = (apb_wdata[9:0] >= LATENCY_MINIMUM) & (apb_wdata[9:0] <= 10'(LATENCY_MAX));
+
+  // The core is in reset, or not yet configured after one, or has reported a reset
+  assign core_down = ~core_ready | core_reset_report;
 
   always_comb begin
     refused = 1'b1;
@@ -84,17 +88,17 @@ module apb_regs
       end
       ADDRESS_STATUS: begin
         refused = apb_write;
-        read_value = {30'd0, ~core_ready, config_pending | config_request};
+        read_value = {30'd0, core_down, config_pending | config_request};
       end
       default: begin
-        refused = ~counter_address | apb_write | ~core_ready;
+        refused = ~counter_address | apb_write | core_down;
       end
     endcase
   end
 
   // Start each access once, wait on counter reads
   assign launch = apb_sel & ~ready & ~counter_busy;
-  assign counter_read = counter_address & ~apb_write & core_ready;
+  assign counter_read = counter_address & ~apb_write & ~core_down;
 
   always_ff @(posedge pclk) begin
     if (!rst_pclk_n) begin
@@ -109,7 +113,7 @@ module apb_regs
       apb_rdata <= (refused | apb_write) ? 32'd0 : read_value;
     end else if (launch) begin
       counter_busy <= 1'b1;
-    end else if (counter_busy & ~core_ready) begin
+    end else if (counter_busy & core_down) begin
       ready <= 1'b1;
       apb_slverr <= 1'b1;
       counter_busy <= 1'b0;
@@ -162,19 +166,26 @@ module apb_regs
     end
   end
 
-  // Send the whole set after a write or a core reset
-  assign core_reset_seen = core_ready_previous & ~core_ready;
+  // Take the core's reset report
+  always_ff @(posedge pclk) begin
+    if (!rst_pclk_n) begin
+      core_reset_taken <= 1'b0;
+    end else begin
+      core_reset_taken <= core_reset_report;
+    end
+  end
+
+  // Send the whole set after a write, and while the core reports a reset, so that a transfer
+  // also starts after the report has ended
   assign start_transfer = config_pending & ~config_request & ~config_acknowledge;
 
   always_ff @(posedge pclk) begin
     if (!rst_pclk_n) begin
-      core_ready_previous <= 1'b0;
       config_pending <= 1'b1;
       clear_pending <= 1'b0;
       config_request <= 1'b0;
     end else begin
-      core_ready_previous <= core_ready;
-      config_pending <= write_cell_threshold | write_seed_threshold | write_latency | write_clear | core_reset_seen | (config_pending & ~start_transfer);
+      config_pending <= write_cell_threshold | write_seed_threshold | write_latency | write_clear | core_reset_report | (config_pending & ~start_transfer);
       clear_pending <= write_clear | (clear_pending & ~start_transfer);
       config_request <= start_transfer | (config_request & ~config_acknowledge);
     end

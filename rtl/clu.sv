@@ -86,7 +86,10 @@ module clu #(
   logic        held_clear;
   logic        config_acknowledge_sync;
   logic        core_ready_sync;
+  logic        core_reset_report_sync;
+  logic        core_reset_taken;
   logic        core_ready;
+  logic        core_reset_report;
   logic [15:0] core_cell_threshold;
   logic [15:0] core_seed_threshold;
   logic [9:0]  core_latency;
@@ -117,6 +120,8 @@ module clu #(
     .held_clear          (held_clear),
     .config_acknowledge  (config_acknowledge_sync),
     .core_ready          (core_ready_sync),
+    .core_reset_report   (core_reset_report_sync),
+    .core_reset_taken    (core_reset_taken),
     .counter_request     (counter_request),
     .counter_select      (counter_select),
     .counter_acknowledge (counter_acknowledge_sync),
@@ -133,9 +138,12 @@ module clu #(
     .held_seed_threshold     (held_seed_threshold),
     .held_latency            (held_latency),
     .held_clear              (held_clear),
+    .core_reset_taken        (core_reset_taken),
     .config_acknowledge_sync (config_acknowledge_sync),
     .core_ready_sync         (core_ready_sync),
+    .core_reset_report_sync  (core_reset_report_sync),
     .core_ready              (core_ready),
+    .core_reset_report       (core_reset_report),
     .core_cell_threshold     (core_cell_threshold),
     .core_seed_threshold     (core_seed_threshold),
     .core_latency            (core_latency),
@@ -622,6 +630,7 @@ module clu #(
     .seed_overflow_add        (seed_overflow_add),
     .halo_n_error             (halo_n_error),
     .halo_s_error             (halo_s_error),
+    .core_reset_report        (core_reset_report),
     .counter_request          (counter_request),
     .counter_select           (counter_select),
     .counter_acknowledge_sync (counter_acknowledge_sync),

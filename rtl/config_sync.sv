@@ -10,9 +10,12 @@ module config_sync (
   input  logic [15:0] held_seed_threshold,
   input  logic [9:0]  held_latency,
   input  logic        held_clear,
+  input  logic        core_reset_taken,
   output logic        config_acknowledge_sync,
   output logic        core_ready_sync,
+  output logic        core_reset_report_sync,
   output logic        core_ready,
+  output logic        core_reset_report,
   output logic [15:0] core_cell_threshold,
   output logic [15:0] core_seed_threshold,
   output logic [9:0]  core_latency,
@@ -22,6 +25,7 @@ module config_sync (
   logic request_sync;
   logic acknowledge;
   logic capture;
+  logic report_taken;
 
   // Synchronize the request
   sync_2ff u_request_sync (
@@ -54,7 +58,25 @@ module config_sync (
     end
   end
 
-  // Return the acknowledge and the core state
+  // Report every core reset until the APB side has taken the report, so that no reset, however
+  // short, goes unseen there
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      core_reset_report <= 1'b1;
+    end else if (report_taken) begin
+      core_reset_report <= 1'b0;
+    end
+  end
+
+  sync_2ff u_taken_sync (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (core_reset_taken),
+    .q     (report_taken)
+  );
+
+  // Return the acknowledge and the core state. The state belongs to the core, so the APB reset
+  // leaves its synchronizers running.
   sync_2ff u_acknowledge_sync (
     .clk   (pclk),
     .rst_n (rst_pclk_n),
@@ -64,9 +86,16 @@ module config_sync (
 
   sync_2ff u_ready_sync (
     .clk   (pclk),
-    .rst_n (rst_pclk_n),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (core_ready_sync)
+  );
+
+  sync_2ff u_report_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_reset_report),
+    .q     (core_reset_report_sync)
   );
 
 endmodule

@@ -15,6 +15,7 @@ module counter_sync
   input  logic [4:0]  seed_overflow_add,
   input  logic        halo_n_error,
   input  logic        halo_s_error,
+  input  logic        core_reset_report,
   input  logic        counter_request,
   input  logic [3:0]  counter_select,
   output logic        counter_acknowledge_sync,
@@ -29,6 +30,7 @@ module counter_sync
   logic [31:0] count [COUNTERS];
   logic [31:0] selected;
   logic        request_sync;
+  logic        armed;
   logic        acknowledge;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [4:0] increment);
@@ -94,16 +96,20 @@ module counter_sync
     end
   end
 
+  // After a core reset, take no snapshot until the APB side has taken the reset report and
+  // dropped any request that it had up, so that a read cut by the reset never sees a new one
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
+      armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
+      armed <= armed | (~request_sync & ~core_reset_report);
+      acknowledge <= request_sync & armed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_sync & ~acknowledge) begin
+    if (request_sync & armed & ~acknowledge) begin
       counter_data <= selected;
     end
   end
