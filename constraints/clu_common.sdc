@@ -99,10 +99,13 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Every path between clk and pclk ends on a synchronizer's first stage, on data that a
 # handshake holds still, or on the APB read of the sector_id straps, which hold still while
-# clk runs. Each is bounded by one clk period and has no hold check. In each mode, clk to
-# pclk takes 35 endpoints: three acknowledge and ready synchronizers, and the 32 APB read-data
-# flops that read the held counter snapshot and sector_id. pclk to clk takes 77: the two
-# request synchronizers and the 75 held configuration, clear and counter-select captures.
+# clk runs. The counter snapshot also holds still across a core reset, because the core takes
+# no new one until the APB side has seen the reset and dropped its request. Each path is
+# bounded by one clk period and has no hold check. In each mode, clk to pclk takes 36
+# endpoints: the acknowledge, ready and reset-report synchronizers, and the 32 APB read-data
+# flops that read the held counter snapshot and sector_id. pclk to clk takes 78: the request
+# and report-return synchronizers and the 75 held configuration, clear and counter-select
+# captures.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
@@ -111,8 +114,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The resets are asserted asynchronously, so they have no input delay. Each is bounded by one
 # period of its own clock and has no hold check. In function each reaches only its two-stage
 # reset synchronizer and the input of its test-mode bypass (3 endpoints each). In shift,
-# test_mode bypasses the synchronizers, so rst_n reaches the reset logic of 1,673 clk
-# registers and presetn that of 91 pclk endpoints. The tester holds both resets inactive for
+# test_mode bypasses the synchronizers, so rst_n reaches the reset logic of 1,677 clk
+# registers and presetn that of 89 pclk endpoints. The tester holds both resets inactive for
 # the whole of a shift, so those paths carry no event either.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -117,8 +117,8 @@ reason = "APB reset, asserted asynchronously and released through its two-stage 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.config_request", "u_apb_regs.counter_request", "u_config_sync.acknowledge", "u_config_sync.core_ready", "u_counter_sync.acknowledge"]
-reason = "request and acknowledge levels of the configuration and counter handshakes, and the core's ready flag, each through a two-stage synchronizer"
+from = ["u_apb_regs.config_request", "u_apb_regs.counter_request", "u_config_sync.acknowledge", "u_config_sync.core_ready", "u_counter_sync.acknowledge", "u_config_sync.core_reset_report", "u_apb_regs.core_reset_taken"]
+reason = "request and acknowledge levels of the configuration and counter handshakes, the core's ready flag, and the core's reset report with its return, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,7 +133,7 @@ reason = "counter address held still while the counter request is up, sampled in
 [[crossing]]
 scheme = "qualified"
 from = ["u_counter_sync.counter_data"]
-reason = "counter snapshot held still by the core until the APB side has seen the synchronized acknowledge"
+reason = "counter snapshot held still by the core from its synchronized request until the APB side has dropped the request. After a core reset the core takes no snapshot until the APB side has taken the reset report and dropped the request it had up, so a core reset never changes the word while the APB side can sample it"
 
 [[crossing]]
 scheme = "static"
