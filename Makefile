@@ -25,6 +25,7 @@ help:
 	@echo "make check-scan-tree-selftest  that check on the bad chain lists of tests/cases/scan_tree"
 	@echo "make check-floorplan-final     the floorplan, scan and leaf-order check on the final layout"
 	@echo "make check-vt                  SLVT share of the placed design"
+	@echo "make check-vt-final            SLVT share of the final layout, against the 25% bar"
 	@echo "make scan-sim                  scan shift of the placed netlist through all 16 chains"
 	@echo "make scan-sim-selftest         the scan shift check on the stitching faults of tests/cases/scan"
 	@echo "make xcheck                    four-state reset check of the RTL outputs"
@@ -78,7 +79,7 @@ readme-images: image routed-image spare-image
 # Project scripts on the final layout, then the whole sign-off
 signoff-scripts: handoff
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STAGE=final SCAN_CHAIN_LIST=$(CTS_SCAN_CHAINS)
-	$(MAKE) xcheck ring check-floorplan check-floorplan-final check-vt equivalence-final wrap-link wrap-link-selftest \
+	$(MAKE) xcheck ring check-floorplan check-floorplan-final check-vt check-vt-final equivalence-final wrap-link wrap-link-selftest \
 	  handoff-check handoff-check-selftest closure-report
 
 # The sign-off and the project's scripts on the same layout; make -j2 signoff runs them side by side

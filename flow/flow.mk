@@ -305,10 +305,14 @@ check-layout-selftest: place
 	  $(PYTHON) scripts/check_log.py --rules tools/log_rules.txt $(LOGS)/missing_object.log; test $$? -eq 1 \
 	  && echo "pass  constraint that matches nothing: caught in the log"
 
-.PHONY: check-vt check-vt-selftest equivalence image
+.PHONY: check-vt check-vt-final check-vt-selftest equivalence image
 
 check-vt: place
 	$(PYTHON) scripts/check_vt.py $(PLACED_DEF)
+
+# SLVT enters with the repairs of the tree and ECO stages, so the bar is judged on the final layout
+check-vt-final: final
+	$(PYTHON) scripts/check_vt.py $(FINAL_DEF)
 
 check-vt-selftest:
 	$(PYTHON) tests/check_vt_selftest.py --case tests/cases/vt/slvt_heavy.json --work $(OUT)/selftest
