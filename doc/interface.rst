@@ -206,7 +206,8 @@ Trigger cell word
 
 Stream N carries the bin columns N, N + 4, N + 8 and N + 12, so a cell on
 stream N has ``phi[5:4]`` (word bits 29:28) equal to N. A cell on the wrong
-stream is dropped and counted in ``CELL_ERRORS``.
+stream is dropped and counted in ``CELL_ERRORS``, whatever its energy. The
+cells of a discarded event's frames count in no counter.
 
 Event framing and release
 -------------------------
@@ -296,7 +297,10 @@ Clusters
 Each listed seed at (row *r*, column *c*) gives one cluster over its window
 of nine bins, rows *r* - 1 to *r* + 1 and columns *c* - 1 to *c* + 1. A bin of
 the window outside rows 0 to 15 or columns 0 to 15 is not read and sets the
-clipped flag.
+clipped flag. The cells of such a bin in column -1 or 16 are in a record of
+the neighbour only if a seed that the neighbour lists owns them. The far side
+of a boundary cluster, including the bin of a twin seed that arbitration
+dropped, can therefore be in no record of either sector.
 
 The seed owns a bin of its window unless another listed seed whose window
 holds that bin has a higher energy, or the same energy and an earlier place
@@ -419,8 +423,10 @@ The APB port follows APB3. An access has a setup cycle (``apb_sel`` 1,
 ``apb_enable`` 0) and one or more access cycles (``apb_sel`` 1,
 ``apb_enable`` 1) and ends in the cycle in which ``apb_ready`` is 1. Accesses
 to configuration and identification registers end in their first access
-cycle. Counter reads wait for the counter's snapshot from the ``clk``
-domain. ``apb_slverr`` is 1 with ``apb_ready`` for a refused access, which
+cycle. Every other access, refused ones included, also ends in its first
+access cycle, and a counter read has at most four wait cycles (for the cycles
+after ``presetn`` rises, see *Resets*). Counter reads wait for the counter's
+snapshot from the ``clk`` domain. ``apb_slverr`` is 1 with ``apb_ready`` for a refused access, which
 changes nothing and reads 0.
 
 .. list-table::
@@ -510,7 +516,9 @@ Configuration
 ``pclk`` domain. A write completes at once and marks the configuration for
 transfer. The whole configuration (both thresholds, L and any pending counter
 clear) is then sent to the core, and ``STATUS`` bit 0 stays 1 until the core
-has taken it. Writes made during a transfer are sent by the next one.
+has taken it. A ``STATUS`` read that begins 10 ``pclk`` periods or more after
+the last write, with no reset since, reads bit 0 as 0. Writes made during a
+transfer are sent by the next one.
 
 The core copies its configuration into a per-event set when an event is
 taken, and the event uses that set from binning to its last record. A
@@ -558,13 +566,15 @@ pass that value leaves the counter at 0xFFFFFFFF, whatever its size, and so
 does every later increment until the counters are cleared.
 
 Writing 1 to ``CONTROL`` bit 0 clears every counter in one cycle, the clear
-cycle. When ``STATUS`` bit 0 has been read as 0 since the last reset and the
+cycle. When ``STATUS`` bit 0 has been read as 0 since the last reset of
+either clock domain and the
 last write to a configuration register or to ``CONTROL``, the write raises the
 transfer at the first ``pclk`` rising edge after the one at which the write
 completes, and the clear cycle is the third ``clk`` cycle that begins after
 that edge. A ``clk`` edge that coincides with the ``pclk`` edge may count as
 before it or after it. A write made while a transfer is pending or under way
-clears the counters with the next transfer.
+clears the counters with the next transfer, whose clear cycle begins at most
+10 ``pclk`` periods after the write completes.
 
 Requests that meet
 ------------------
@@ -579,7 +589,9 @@ other.
 
 A counter read and an increment or a clear can meet in any cycle while the
 read waits for its snapshot. The order is free: the read returns the value
-that the counter holds in one of the cycles of its wait. You therefore read a
+that the counter holds in one of the cycles of its wait, which are the ``clk``
+cycles from the end of the read's setup cycle to the end of the access cycle
+in which ``apb_ready`` is 1. You therefore read a
 counter for a definite value only while it does not move.
 
 Resets
@@ -588,7 +600,8 @@ Resets
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain, so the block leaves reset two edges of its
 clock after the reset input rises. ``test_mode`` = 1 bypasses the
-synchronizers.
+synchronizers. Each reset then acts only at a rising edge of its own clock, so
+hold it low across at least one.
 
 While ``rst_n`` is low, and until the core has received the configuration
 after it:
@@ -598,6 +611,10 @@ after it:
   are lost,
 * configuration writes complete into the APB registers and are held,
 * counter reads complete with ``apb_slverr``, and ``STATUS`` bit 1 reads 1.
+
+The outputs take these values from the cycle after the one in which ``rst_n``
+falls, and from then every bit of ``cl_data`` and every field of both halo
+outputs is 0 too.
 
 After ``rst_n`` falls, the core ignores every start of event until it has
 received the whole configuration from the APB side again. The first event
@@ -614,7 +631,9 @@ cycles after ``rst_n`` falls, which is 49 ``clk`` cycles at 900 and 100 MHz.
 When ``rst_n`` has been low for at least 100 cycles with ``presetn`` high,
 the transfer has already been raised, and the first start of event seen is
 in cycle *r* + 4 (*r* + 2 with ``test_mode`` = 1). While ``presetn`` is low,
-the wait goes on until the APB side has left its reset.
+the wait goes on until the APB side has left its reset. It then ends at the
+latest in the later of cycle *r* + 4 and 4 ``pclk`` periods plus 4 ``clk``
+cycles after ``presetn`` rises.
 
 While ``presetn`` is low, ``apb_ready`` is 0 and no access completes. After it
 rises the APB registers hold their reset values, and the whole set is sent to
