@@ -77,6 +77,10 @@ EDGE_MARGIN_PS = 100
 # Cycles after an APB access's deadline by which the testbench has released the bus
 ACCESS_RELEASE = 12
 
+# Fewest wait cycles of a counter read, since its request and the snapshot's acknowledge each cross a
+# two-stage synchronizer
+COUNTER_LEAST_WAITS = 4
+
 
 def id_value(sector):
     return model.SEED_DEPTH | model.LATENCY_MIN << 8 | sector << 24 | model.REVISION << 28
@@ -175,6 +179,54 @@ def clear_cycle(cycle):
     after = CLK_FIRST_RISE_PS + CLK_PERIOD_PS * edge - request
     before = request - (CLK_FIRST_RISE_PS + CLK_PERIOD_PS * (edge - 1))
     return edge + 2, min(after, before)
+
+
+def pclk_rise(time_ps, coincident):
+    """Number of the first pclk rise after time_ps, counting a rise at time_ps itself when coincident is set."""
+    if time_ps < PCLK_FIRST_RISE_PS:
+        return 0
+    number, rest = divmod(time_ps - PCLK_FIRST_RISE_PS, PCLK_PERIOD_PS)
+    return number if coincident and rest == 0 else number + 1
+
+
+def pclk_rise_ps(number):
+    return PCLK_FIRST_RISE_PS + PCLK_PERIOD_PS * number
+
+
+def cut_read_edges(cycle, fall):
+    """pclk rises of a counter read that the testbench starts in the cycle, with rst_n falling at clk edge `fall`.
+
+    Returns the latest rise at which its setup can begin, the earliest rise at which its apb_ready can
+    rise, and the earliest edge p. Where two edges coincide, either order is taken, so that the setup
+    is as late and the other two are as early as the race allows.
+    """
+    start_ps = CLK_FIRST_RISE_PS + CLK_PERIOD_PS * cycle + 1
+    fall_ps = CLK_FIRST_RISE_PS + CLK_PERIOD_PS * fall
+    setup = pclk_rise(start_ps, False)
+    ready = pclk_rise(start_ps, True) + 1 + COUNTER_LEAST_WAITS
+
+    # p is the third rise after the fall, or the fourth when no clk rise comes before the first of them
+    first = pclk_rise(fall_ps, True)
+    report = first + 2 if fall_ps + CLK_PERIOD_PS <= pclk_rise_ps(first) else first + 3
+    return setup, ready, report
+
+
+def cut_counter_read(scenario, cycle, fall, name):
+    """A counter read in progress when rst_n falls at clk edge `fall`, which must end with apb_slverr and read 0.
+
+    The description lets such a read return the count when its apb_ready rises before p, so the read is
+    placed only where its setup begins before the fall and its apb_ready cannot rise before p. It must
+    start in its own cycle, because a late start moves both edges.
+    """
+    assert all(op.cycle + op.deadline + ACCESS_RELEASE <= cycle for op in scenario.ops), \
+        f"{scenario.name}: counter read at {cycle} may start after its cycle"
+    setup, ready, report = cut_read_edges(cycle, fall)
+    assert pclk_rise_ps(setup) < CLK_FIRST_RISE_PS + CLK_PERIOD_PS * fall, \
+        f"{scenario.name}: counter read at {cycle} begins its setup after rst_n falls in {fall}"
+    assert ready >= report, \
+        f"{scenario.name}: counter read at {cycle} can complete at pclk rise {ready}, before p at rise {report}"
+    return scenario._add(ApbOp(cycle, scenario.unit_index(scenario.dut), False, COUNTER_ADDRESS[name],
+                               slverr=1, deadline=COUNTER_DEADLINE, exact=True))
 
 
 # Cell patterns
@@ -1320,7 +1372,8 @@ def clear_collisions(scenario, start):
 def scenario_core_reset(seed=71):
     """rst_n alone while events flow."""
     scenario = Scenario("core_reset", dut=1, seed=seed)
-    scenario.notes.append("rst_n alone in mid-traffic, writes during reset, missed starts after it, "
+    scenario.notes.append("rst_n alone in mid-traffic, a counter read cut by it that must end with apb_slverr, "
+                          "writes during reset, missed starts after it, "
                           "starts of event at the first cycle seen after a long rst_n and one cycle before it, "
                           "latency 330 and thresholds written long before rst_n, starts 5 cycles after a long "
                           "rst_n, short rst_n pulses with starts ignored before the earliest end of the wait "
@@ -1346,7 +1399,7 @@ def scenario_core_reset(seed=71):
     deadline = rise + 280
 
     # A counter read in progress when the reset falls, then STATUS bit 1
-    scenario.read(fall - 20, unit, COUNTER_ADDRESS["DISCARDS"], either=True)
+    cut_counter_read(scenario, fall - 20, fall, "DISCARDS")
     scenario.poll(fall + 10, unit, mask=0x2, value=0x2, deadline=fall + 200)
     scenario.read(fall + 40, unit, COUNTER_ADDRESS["EVENTS"])
     scenario.hold_write(fall + 90, CELL_THRESHOLD, 0x000C)
@@ -1383,7 +1436,9 @@ def scenario_core_reset(seed=71):
 def scenario_apb_reset(seed=81):
     """presetn alone while events flow."""
     scenario = Scenario("apb_reset", dut=4, seed=seed)
-    scenario.notes.append("presetn alone in mid-traffic, access in the first pclk cycle after it")
+    scenario.notes.append("presetn alone in mid-traffic, access in the first pclk cycle after it, then presetn "
+                          "pulses of 30, 100 and 64 cycles after the traffic, the first two followed at once by a "
+                          "read of EVENTS that returns the count, the last by STATUS with bit 1 at 0")
     rng = scenario.rng
     scenario.boot()
     dut = 4
@@ -1410,6 +1465,22 @@ def scenario_apb_reset(seed=81):
     scenario.read(end, unit, SEED_THRESHOLD, first=True)
     scenario.read(end + 25, unit, LATENCY, first=True)
     scenario.read_counters(end + 50)
+
+    # Pulse presetn alone once every access is over, with the next access in the first pclk cycle after
+    # each rise. The core stays up, so a counter read returns the count and STATUS bit 1 reads 0. Bit 0 is
+    # masked because the APB reset starts a transfer.
+    fall = max(op.cycle + op.deadline + ACCESS_RELEASE for op in scenario.ops)
+    for low, address in ((30, COUNTER_ADDRESS["EVENTS"]), (100, COUNTER_ADDRESS["EVENTS"]), (64, STATUS)):
+        rise = fall + low
+        scenario.apb_reset(fall, rise, rise + 280)
+        if address == STATUS:
+            op = scenario._add(ApbOp(rise, scenario.unit_index(unit), False, STATUS, mask=0x2, expect=0))
+        else:
+            op = scenario.read(rise, unit, address)
+            assert scenario.run().counter(dut, op.counter, rise) > 0, \
+                f"apb_reset: {op.counter} is 0 at the read after presetn rises in {rise}"
+        op.exact = True
+        fall = rise + op.deadline + ACCESS_RELEASE
     return scenario
 
 

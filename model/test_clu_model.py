@@ -304,6 +304,34 @@ class CoreResetWait(unittest.TestCase):
             scenario.run()
 
 
+class CutCounterRead(unittest.TestCase):
+    """A counter read cut by rst_n is placed only where it must end with apb_slverr."""
+
+    def scenario(self):
+        scenario = gen_vectors.Scenario("cut", dut=1, seed=1)
+        scenario.boot()
+        scenario.core_reset(1288, 1488)
+        return scenario
+
+    def test_edges_of_testbench(self):
+        # Hand-computed from the testbench clocks: the read of cycle 1268 starts at 1,409,305 ps, its setup
+        # at pclk rise 140 (1,412,515 ps), so apb_ready rises at rise 145 at the earliest. rst_n falls at
+        # 1,431,524 ps, and rise 142 follows at 1,432,575 ps, 60 ps before the next clk rise, so p is rise 145
+        self.assertEqual(gen_vectors.cut_read_edges(1268, 1288), (140, 145, 145))
+
+    def test_read_that_can_complete_before_p_refused(self):
+        with self.assertRaisesRegex(AssertionError, "before p"):
+            gen_vectors.cut_counter_read(self.scenario(), 1248, 1288, "DISCARDS")
+
+    def test_read_that_begins_after_the_fall_refused(self):
+        with self.assertRaisesRegex(AssertionError, "after rst_n falls"):
+            gen_vectors.cut_counter_read(self.scenario(), 1285, 1288, "DISCARDS")
+
+    def test_read_expects_slverr(self):
+        op = gen_vectors.cut_counter_read(self.scenario(), 1268, 1288, "DISCARDS")
+        self.assertEqual((op.slverr, op.expect, op.either, op.exact), (1, 0, False, True))
+
+
 class Properties(unittest.TestCase):
     def random_ring(self, seed):
         rng = random.Random(seed)
