@@ -12,13 +12,17 @@ def prepare(case, out, files):
     target = Path(case["file"]).resolve()
     lines = target.read_text().splitlines()
 
-    # Replace the one line that holds the statement, keeping its indent
+    # Replace the one line that holds the statement, or its numbered occurrence, keeping its indent
     found = [index for index, line in enumerate(lines) if line.strip() == case["replace"]]
-    if len(found) != 1:
+    occurrence = case.get("occurrence")
+    if occurrence is None and len(found) != 1:
         sys.exit(f"fault: {len(found)} lines '{case['replace']}' in {case['file']}, expected 1")
-    line = lines[found[0]]
-    lines[found[0]] = line[:len(line) - len(line.lstrip())] + case["with"]
-    print(f"fault: {case['description']}, line {found[0] + 1} of {case['file']} changed")
+    if occurrence is not None and not 1 <= occurrence <= len(found):
+        sys.exit(f"fault: {len(found)} lines '{case['replace']}' in {case['file']}, no occurrence {occurrence}")
+    changed = found[0] if occurrence is None else found[occurrence - 1]
+    line = lines[changed]
+    lines[changed] = line[:len(line) - len(line.lstrip())] + case["with"]
+    print(f"fault: {case['description']}, line {changed + 1} of {case['file']} changed")
 
     # List the changed copy in place of the original
     out.mkdir(parents=True, exist_ok=True)
@@ -36,7 +40,7 @@ def judge(case, log):
         return 1
     lines = log.read_text(errors="replace").splitlines()
     ending = [line for line in lines if not line.startswith("- ")]
-    if ending and ending[-1] == "BENCH PASS":
+    if ending and ending[-1] == case.get("passed", "BENCH PASS"):
         print(f"MISS  {case['description']}: the run passed, see {log}")
         return 1
     hits = [line for line in lines if re.search(case["expected"], line)]
