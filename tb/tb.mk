@@ -181,3 +181,30 @@ owner-depth-selftest:
 	else \
 	  echo "MISS  claim $(OWNER_WRONG_CLAIM) was not refused, exit $$status"; exit 1; \
 	fi
+
+# Counter reads and STATUS across rst_n and presetn. The testbench sets the counters through the
+# hierarchy, so it runs on the RTL only.
+$(TB_BUILD)/reset_read_tb.f: $(TB_RTL) $(TB_MODELS) tb/reset_read_tb.sv | $(TB_BUILD)/logs
+	@printf '%s\n' $(TB_MODELS) $(TB_RTL) tb/reset_read_tb.sv >$@
+
+.PHONY: reset-read reset-read-selftest
+
+# The last line is RESET READ PASS or RESET READ FAIL, and a run that never printed its first line fails
+reset-read: $(TB_BUILD)/reset_read_tb.f
+	@log=$(TB_BUILD)/logs/reset_read.log; \
+	start=$$(date +%s); \
+	( $(call SIM_RUN,reset_read_tb,$<,$(TB_BUILD)/reset_read_tb,+period_ns=$(PERIOD_NS)) ) >$$log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep '^reset read: [0-9]\|^RESET READ' $$log | head -n 10; \
+	grep -q '^reset read: clk' $$log || { echo "reset-read: the testbench did not start, see $$log"; tail -n 5 $$log; exit 1; }; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "RESET READ PASS" ] && ! grep -q 'RESET READ FAIL' $$log; then \
+	  echo "reset-read: 1 passed, 0 failed in $$seconds s"; \
+	else \
+	  echo "reset-read: 0 passed, 1 failed in $$seconds s, see $$log"; exit 1; \
+	fi
+
+# Each check of the testbench must fail on its RTL copy with one line changed
+RESET_READ_FAULTS = $(sort $(wildcard tests/cases/reset_read/*.json))
+
+reset-read-selftest: $(TB_BUILD)/reset_read_tb.f
+	$(call FAULT_RUNS,$(RESET_READ_FAULTS),reset-read-selftest)
