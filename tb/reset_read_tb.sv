@@ -124,7 +124,8 @@ module reset_read_tb;
   wire [41:0] core_set = {dut.u_config_sync.core_cell_threshold, dut.u_config_sync.core_seed_threshold,
                           dut.u_config_sync.core_latency};
 
-  // Go through a variable, since the simulator takes $realtime as whole units inside an expression
+  // Read $realtime into a variable first, because Verilator rounds it to whole nanoseconds when it is
+  // multiplied in the same expression
   function automatic longint now_ps();
     realtime now;
     now = $realtime;
