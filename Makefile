@@ -38,6 +38,8 @@ help:
 	@echo "make owner-depth-selftest      the depth proof on a claim one entry too shallow"
 	@echo "make transfer                  presetn at every cycle of a configuration transfer"
 	@echo "make transfer-selftest         the transfer checks on a fast pclk and on a mixed set"
+	@echo "make reset-read                counter reads and STATUS across rst_n and presetn, on the RTL"
+	@echo "make reset-read-selftest       the reset read checks on RTL copies with one fault each"
 	@echo "make wrap-link                 timing of the sector 5 to sector 0 halo link on the hand-off views"
 	@echo "make wrap-link-selftest        the link check on a route without repeaters"
 	@echo "make handoff-check             every hand-off view read in a fresh session"
@@ -60,7 +62,7 @@ checks: check-platform check-vt-selftest check-floorplan check-floorplan-selftes
   check-vt equivalence scan-sim scan-sim-selftest xcheck xcheck-selftest check-scan-tree check-scan-tree-selftest
 
 ci: checks hold-cause-selftest model-test bench ring saturation counters-selftest revision-selftest owner-depth owner-depth-selftest \
-  transfer transfer-selftest signoff-function signoff-early
+  transfer transfer-selftest reset-read reset-read-selftest signoff-function signoff-early
 
 # Sign-off command runs, each in its own folder
 SIGNOFF ?= signoff
