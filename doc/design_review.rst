@@ -5,7 +5,9 @@ The plan of the block was reviewed before any design work, by working
 concrete cases through it: event timelines, limits, errors and mode changes,
 and the timing, area and floorplan budgets. Each fault found has a failing
 case, and the plan was corrected for every one. A second review of the plan,
-made after the first layout, gave R13 to R16. The table keeps the result.
+made after the first layout, gave R13 to R16, and R17 and R18 are faults of
+the reset crossings found in the RTL of release 1.3. The table keeps the
+result.
 
 A row stays open until the test or run that covers it exists and has passed
 on the current design. When you change the architecture, review the change the
@@ -92,9 +94,11 @@ joins six instances.
      - The whole configuration is sent to the core after either reset.
        Counter reads complete with ``apb_slverr`` while ``rst_n`` is low.
      - ``test=core_reset`` and ``test=apb_reset``: each reset alone in mid-
-       traffic, read-back and checked events after it, and an access in the
-       first cycle after ``presetn`` rises. ``test=test_mode`` repeats both
-       with the synchronizers bypassed.
+       traffic, read-back and checked events after it, a counter read cut by
+       ``rst_n`` that must end with ``apb_slverr``, and a configuration read,
+       two counter reads and a ``STATUS`` read as the first access after
+       ``presetn`` rises. ``test=test_mode`` repeats both with the
+       synchronizers bypassed.
      - closed
    * - R7
      - The halo budgets spent the cycle twice between abutted instances.
@@ -227,6 +231,42 @@ joins six instances.
        synchronizer, capture or acknowledge is active. ``make
        transfer-selftest`` shows the check firing at a ``pclk`` period of
        three ``clk`` periods.
+     - closed
+   * - R17
+     - A short ``rst_n`` pulse during a counter read: the core answered the
+       APB side's request, still up after the reset, with a snapshot of the
+       cleared counters, and an acknowledge low for less than a ``pclk``
+       period went unseen. The read returned 0 without ``apb_slverr``, and
+       ``counter_data`` could change at the edge where ``apb_rdata`` took it.
+       The APB side saw a reset only as ``core_ready`` falling, which a
+       transfer taken again after a short reset could hide.
+     - serious
+     - The core reports each reset through a handshake that the APB side must
+       return, and after a reset takes no snapshot until the report has ended
+       and it has seen the request low. A read cut by ``rst_n`` completes
+       normally only when ``apb_ready`` rises before edge *p*, with the count
+       from before the fall (*Combahee-CLU interface*, section Resets).
+     - ``make reset-read``: 7,242 counter reads cut by ``rst_n`` pulses of 1
+       to 400 cycles, falls every third of a ``clk`` period across the read,
+       with and without ``test_mode``, judged against edge *p*, with a check
+       that ``counter_data`` never changes while the APB side can sample it,
+       and ``STATUS`` bit 1 read from *p* on. ``make reset-read-selftest``
+       shows each check failing on its one-line RTL fault.
+     - closed
+   * - R18
+     - ``presetn`` alone reset the synchronizer that carries ``core_ready`` to
+       ``pclk``. For two ``pclk`` edges after the APB side left its reset,
+       counter reads were refused and ``STATUS`` bit 1 read 1, though the
+       core was never reset.
+     - serious
+     - The synchronizers of the core's ready flag and reset report take no
+       reset from ``presetn``. The configuration is still sent again after
+       ``presetn``, and after ``rst_n`` pulses inside or around it.
+     - ``test=apb_reset``: a counter read and a ``STATUS`` read as the first
+       access after ``presetn`` rises. ``make reset-read``: ``presetn`` alone
+       for 30 to 100 cycles with reads in the first five ``pclk`` cycles after
+       it, and ``rst_n`` pulses around ``presetn`` pulses followed by the
+       core's configuration and a counter read.
      - closed
 
 Counter checks

@@ -172,6 +172,14 @@ Two transfers cross between the clocks:
 * a counter goes to ``pclk`` as a snapshot that ``clk`` takes on request and
   holds while the acknowledge returns.
 
+A third handshake reports each core reset to the APB side. The report is set
+while the synchronized ``rst_n`` is low and cleared only when the APB side has
+returned it, so a reset of a single cycle is seen on ``pclk`` too. The APB side
+then refuses counter reads, ends a waiting one with ``apb_slverr`` and sends
+the configuration again. After a core reset the core answers no counter
+request until the report has ended and it has seen the APB side's request
+low, so the snapshot never changes under a read that the reset cut.
+
 Every request, acknowledge and status bit passes a ``sync_2ff``. Every path
 between the clocks therefore ends on a synchronizer's first stage or on held
 data. The constraints bound each such path to one ``clk`` period, without
@@ -192,7 +200,9 @@ each snapshot.
 What each reset alone does at the ports is given in the interface
 specification, section *Resets*. In the design, a reset of either domain
 makes ``apb_regs`` send the whole configuration again, so both copies agree
-from the next event taken.
+from the next event taken. The synchronizers that carry the core's ready flag
+and reset report to ``pclk`` take no reset from ``presetn``, because they
+carry the core's state, which ``presetn`` leaves alone.
 
 Scan and test
 -------------
