@@ -45,6 +45,8 @@ help:
 	@echo "make handoff-check             every hand-off view read in a fresh session"
 	@echo "make handoff-check-selftest    the view check on missing, cut and wrong views"
 	@echo "make macro-table               placed macros of the final layout, as a section of the bank map"
+	@echo "make liberty-delta OLD_VIEWS=D timing views against another release's, pin by pin by port group"
+	@echo "make liberty-delta-selftest    the comparison on a view with one pin left out"
 	@echo "make closure-report            worst paths, port groups, clocks and hold cells of the final layout"
 	@echo "make hold-cause-selftest       the hold-cause classifier on the reports of tests/cases/hold_cause"
 	@echo "make eco                       timing ECO on the routed database"

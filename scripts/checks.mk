@@ -116,3 +116,31 @@ MACRO_TABLE_RUN ?= signoff-7
 
 macro-table:
 	@$(PYTHON) scripts/macro_table.py --def $(FINAL_DEF) --macro-list $(MACRO_LIST) --run $(MACRO_TABLE_RUN)
+
+# Liberty views of the final layout against another release's, pin by pin
+OLD_VIEWS ?=
+LIBERTY_DELTA_OUT := $(BUILD)/liberty_delta
+
+.PHONY: liberty-delta liberty-delta-selftest
+
+liberty-delta: handoff
+	@test -n "$(OLD_VIEWS)" || { echo "liberty-delta: give OLD_VIEWS, the folder of the other release's views"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "liberty-delta: $$corner"; \
+	  $(PYTHON) scripts/liberty_delta.py $(OLD_VIEWS)/$(TOP)_$$corner.lib $(FINAL_DIR)/$(TOP)_$$corner.lib || exit 1; \
+	done
+
+# A view with one output pin left out must be refused
+liberty-delta-selftest: handoff
+	@mkdir -p $(LIBERTY_DELTA_OUT)
+	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); start = text.index('pin(\"cl_valid\")'); \
+	  end = text.index('\n    }\n', start) + 7; open(sys.argv[2], 'w').write(text[:start] + text[end:])" \
+	  $(FINAL_DIR)/$(TOP)_slow.lib $(LIBERTY_DELTA_OUT)/pin_left_out.lib
+	@if $(PYTHON) scripts/liberty_delta.py $(FINAL_DIR)/$(TOP)_slow.lib $(LIBERTY_DELTA_OUT)/pin_left_out.lib \
+	    > $(LIBERTY_DELTA_OUT)/selftest.log 2>&1; then \
+	  echo "MISS  a view without cl_valid passed, see $(LIBERTY_DELTA_OUT)/selftest.log"; exit 1; \
+	elif grep -q 'pin cl_valid only in' $(LIBERTY_DELTA_OUT)/selftest.log; then \
+	  echo "liberty-delta-selftest: a view without cl_valid refused"; \
+	else \
+	  echo "MISS  the comparison failed without naming cl_valid, see $(LIBERTY_DELTA_OUT)/selftest.log"; exit 1; \
+	fi
