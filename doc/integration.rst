@@ -46,7 +46,7 @@ lie outside it, and each rests on a figure or a check of the block:
        wait that follows ``rst_n`` (section *Resets and configuration*).
      - The specification's reset rules (*Combahee-CLU interface*, section
        Resets), tested by the ``core_reset`` and ``apb_reset`` runs of the
-       bench and by ``make transfer``
+       bench, by ``make transfer`` and by ``make reset-read``
    * - ``sector_id`` straps
      - Tie ``sector_id`` of each block to its sector number, 0 to 5, and hold
        it while ``clk`` runs.
@@ -168,6 +168,93 @@ halo link, timed by ``make wrap-link`` on release 1.3's views, has +297.9 ps
 of setup at SS and +186.2 ps of hold at FF at its worst. The sections below
 give release 1.1's timing (run signoff-7), which this table updates for
 release 1.3, and the hand-off views of release 1.3 carry its own figures.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the APB side at the resets and is laid out anew from its
+RTL. The die, the signal pins, the macro placement, the power grid and the
+spare-cell plan are release 1.3's, and the LEF abstract is identical to
+release 1.3's byte for byte (SHA-256
+``24f5e2447701e02dd863af817e5bf97eeaa5b3ffb437e009de3b2c0d8686a3be``), so a
+chip floorplan built for release 1.1 or later takes release 1.4 as it is.
+``ID`` still reads revision 1, so software cannot tell release 1.4 from
+releases 1.2 and 1.3. What changes at the APB port (*Combahee-CLU
+interface*, section Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - Counter read in progress when ``rst_n`` falls
+     - Can complete with ``apb_slverr`` 0 and a count taken after the reset,
+       or take ``counter_data`` while it changes
+     - Completes with ``apb_slverr`` unless ``apb_ready`` rises before edge
+       *p*, and then returns the count from before the fall
+   * - Access in the first ``pclk`` cycles after ``presetn`` rises, with
+       ``rst_n`` high
+     - Counter reads are refused and ``STATUS`` bit 1 reads 1 for up to
+       three ``pclk`` cycles
+     - Counter reads complete normally, and ``STATUS`` bit 1 reads 0
+   * - ``STATUS`` bit 1 after ``rst_n`` falls
+     - Reads 1 from about the third ``pclk`` edge
+     - Reads 1 from edge *p*
+
+The clock tree, the cells and the wires inside the block are new. The tree
+builder made a deeper ``clk`` tree than for release 1.3 (1,472 buffers in up
+to 10 levels, against 1,104 in up to 8), and its insertion at SS, as the
+Liberty view's clock-tree-path arcs give it at the smallest input slew, is
+222.9 to 310.2 ps, against 193.9 to 279.5 ps. The outputs therefore come
+about 30 ps later, and the stream inputs need less setup and hold. Put that
+insertion into the chip's clock tree in place of release 1.3's. The views of
+both releases compare as follows (``make liberty-delta``, which gives, for
+each pin, the largest change of any delay or constraint arc at the table's
+smallest input slew and load, and the median and range over each group).
+Both views have the same 2,598 arcs on the same pins, and negative figures are
+faster outputs or easier inputs in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Ports
+     - SS, median (range) in ps
+     - FF, median (range) in ps
+   * - ``cl_data``, ``cl_valid``, clock to output
+     - +32.5 (-8.3 to +78.6)
+     - +17.0 (-1.6 to +37.4)
+   * - ``halo_*_tx_*``, clock to output
+     - +43.5 (+13.8 to +55.9)
+     - +25.5 (+8.8 to +36.0)
+   * - ``halo_*_rx_*``, setup and hold
+     - +35.5 (+13.0 to +66.3)
+     - +21.0 (-17.5 to +30.4)
+   * - ``rx*``, setup and hold
+     - -41.1 (-95.6 to +53.5)
+     - -21.1 (-43.2 to +28.0)
+   * - ``apb_addr``, ``apb_wdata``, ``apb_sel``, ``apb_write``, ``apb_enable``
+     - +38.1 (-31.7 to +158.5)
+     - +16.5 (-11.8 to +72.3)
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``, clock to output
+     - +30.8 (+13.1 to +103.6)
+     - +13.2 (+5.2 to +46.8)
+   * - ``scan_in``, ``scan_en``
+     - +18.4 (-143.9 to +66.2)
+     - +7.4 (-80.0 to +31.9)
+   * - ``scan_out``
+     - -4.0 (-99.4 to +90.0)
+     - +6.0 (-64.3 to +53.3)
+
+The halo paths between abutted blocks launch and capture on the same later
+tree, so they keep their budgets. The wrap-around link, timed by ``make
+wrap-link`` on release 1.4's views, has +257.6 ps of setup at SS and
++189.4 ps of hold at FF at its worst (+297.9 ps and +186.2 ps for release
+1.3). The tables of the sections below give release 1.1's timing, which the
+Release 1.3 table and this one update, and the hand-off views of release 1.4
+carry its own figures.
 
 Placement in the column
 -----------------------

@@ -673,11 +673,13 @@ scanned. Hold ``rst_n`` and ``presetn`` high while the chains shift, because
 Revisions
 ---------
 
-This page describes revision 1, which release 1.2 was the first to carry.
-Revision 0 is the block of releases 1.0 and 1.1. Revision 1 adds the boundary
-bit of the cluster record and the revision field of ``ID``, and everything
-else on this page holds for both. In both revisions every bit of ``cl_data`` is 0 while
-``cl_valid`` is 0.
+This page describes release 1.4, which carries revision 1 of the block, as
+releases 1.2 and 1.3 do. Revision 0 is the block of releases 1.0 and 1.1.
+Revision 1 adds the boundary bit of the cluster record and the revision field
+of ``ID``, as the table gives. In both revisions every bit of ``cl_data`` is 0
+while ``cl_valid`` is 0. Every release before 1.4 differs from this page at
+the resets as the *Combahee-CLU integration notes* give in section Release
+1.4, and in nothing else beyond the table.
 
 .. list-table::
    :header-rows: 1
