@@ -1,19 +1,19 @@
 name,figure,value
 clu,bench_event_cycles,384
 clu,bench_event_latency_cycles,448
-clu,cell_area_um2,10839.5
+clu,cell_area_um2,10982.5
 clu,core_area_um2,31965.2
 clu,die_area_um2,32764.2
-clu,excepted_endpoints,3988
+clu,excepted_endpoints,4000
 clu,exceptions,12
-clu,hold_slack_ns,0.00324
+clu,hold_slack_ns,0.003749
 clu,max_delays_ns,11.111
 clu,period_ns,1.111
-clu,power_mw,95.8516
-clu,setup_slack_ns,0.082146
-clu,synth_cells,53797
-clu,timed_endpoints,71606
-clu,wire_length_um,514400
+clu,power_mw,96.4344
+clu,setup_slack_ns,0.068486
+clu,synth_cells,53877
+clu,timed_endpoints,71622
+clu,wire_length_um,529320
 clu_eco1,bench_event_cycles,384
 clu_eco1,bench_event_latency_cycles,448
 clu_eco1,cell_area_um2,10638.2
