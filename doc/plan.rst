@@ -178,7 +178,11 @@ returned it, so a reset of a single cycle is seen on ``pclk`` too. The APB side
 then refuses counter reads, ends a waiting one with ``apb_slverr`` and sends
 the configuration again. After a core reset the core answers no counter
 request until the report has ended and it has seen the APB side's request
-low, so the snapshot never changes under a read that the reset cut.
+low, so the snapshot never changes under a read that the reset cut. The
+configuration handshake, by contrast, still answers a request that was up
+across a core reset, because the held set does not change while the request
+is up. That lets the core take its configuration four cycles after a long
+reset ends, and the report then sends the set once more.
 
 Every request, acknowledge and status bit passes a ``sync_2ff``. Every path
 between the clocks therefore ends on a synchronizer's first stage or on held
