@@ -39,3 +39,4 @@ release-1.2,commit 3b22b88 (release 1.2: ECO 1 on release 1.1) from a clean clon
 signoff-9,commit 24e81cc (revision 1 with spare cells),whole sign-off (signoff/clu.toml),82.1,0.0,3.2,12 gcell edges over by one track before detailed routing,0,10839.5,62108,55.4,runs/signoff-9.rst
 release-1.3,commit 13e9ce6 (release 1.3: revision 1 with spare cells) from a clean clone,make -j2 signoff then signoff --release,82.1,0.0,3.2,12 gcell edges over by one track before detailed routing,0,10839.5,62108,55.4,runs/release-1.3.rst
 signoff-10,commit 8b5300d (the reset mend laid out anew),whole sign-off (signoff/clu.toml),68.5,0.0,3.7,3 gcell edges over by one track before detailed routing,0,10982.5,63050,55.8,runs/signoff-10.rst
+release-1.4,commit d54a60a (release 1.4: the reset mend laid out anew) from a clean clone,make -j2 signoff then signoff --release,68.5,0.0,3.7,3 gcell edges over by one track before detailed routing,0,10982.5,63050,55.8,runs/release-1.4.rst
