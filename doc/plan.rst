@@ -440,15 +440,14 @@ without a ``pclk`` flop within its reach gives its nearest group the two
 ``pclk`` flops. All locations come from queries of the placed registers and
 of the rows, so they follow the placement when the RTL changes.
 
-On the layout of revision 1 the stage places 67 groups: 12 at the unit
-centres and 55 from the sweep, one of them (beside the APB registers) with
-``pclk`` flops. That is 1,543 cells and 201.0 um\ :sup:`2`, 1.89% of the
-10,638.5 um\ :sup:`2` of the other standard cells (function, port buffers,
-repair and hold cells and clock tree, taps left out, as the sign-off counts
-them) in run signoff-9. The figure follows from the bound: 67 groups is what
-covers every register, and a group holds one set of each kind. The farthest
-register from a spare of some kind is 23.1 um away on the placed layout and
-23.5 um on the final layout.
+On the layout of release 1.4 the stage places 63 groups: 12 at the unit
+centres and 51 from the sweep, three of them with ``pclk`` flops. That is
+1,455 cells and 190.5 um\ :sup:`2`, 1.77% of the 10,792.0 um\ :sup:`2` of the
+other standard cells (function, port buffers, repair and hold cells and clock
+tree, taps left out, as the sign-off counts them) in run signoff-10. The
+figure follows from the bound: 63 groups is what covers every register, and a
+group holds one set of each kind. The farthest register from a spare of some
+kind is 22.3 um away on the placed and final layouts.
 
 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -465,16 +464,16 @@ The spare flops are on the clock trees, so a fix that uses one needs no
 change to the tree. They join their clock root at placement, are taken off it
 while the tree is built, and are then hung on the leaf net of the nearest
 register of the same root. As sinks of the root they made the ``clk`` tree
-about 25 ps slower, because they are spread over the whole core: its latency
-at the tree stage was 326.5 to 346.9 ps, against 301.8 to 320.4 ps with the
-spare gates alone. Hung on register leaves, it is 274.7 to 296.7 ps (run
-signoff-9, section Clock tree). A leaf then drives one or two more clock
+about 25 ps slower, because they are spread over the whole core: on release
+1.3's layout its latency at the tree stage was 326.5 to 346.9 ps, against
+301.8 to 320.4 ps with the spare gates alone, and 274.7 to 296.7 ps with the
+flops hung on register leaves (run signoff-9, section Clock tree). A leaf then drives one or two more clock
 pins, which the timer sees.
 
 The spare flops are not in the scan chains. The chains keep their lengths
 (1,117 or 1,118 for ``clk`` and 129 for ``pclk``) and their leaf order, the
 tester's patterns do not change, and the scan shift simulation flushes
-exactly the function's 16,885 scan flops. A spare flop in shift mode loads
+exactly the function's 16,887 scan flops. A spare flop in shift mode loads
 its tied D input and holds 0. A fix that makes a spare flop part of the
 function can also link it into a chain in metal (its SI from a chain's flop,
 its output to the next flop's SI), at the cost of one more cycle in that
@@ -607,9 +606,10 @@ comparators and the slot counters. Each step of ``SEED_DEPTH`` moves about
 400 cells. These figures are the plan's estimate and rest on no run.
 
 Synthesis maps to RVT and LVT cells. Timing repair alone may use SLVT, and a
-project script holds SLVT under 25% of the instances.
+project script (``make check-vt-final``) holds SLVT under 25% of the final
+layout's instances.
 
-The placed block of revision 1 (run signoff-9) holds these instances, as
+The placed block of release 1.4 (run signoff-10) holds these instances, as
 ``scripts/instance_count.py`` sorts them by name on the final DEF. The spare
 cells (section Spare cells) stand apart from the rest and are not part of the
 planned size.
@@ -621,26 +621,26 @@ planned size.
      - Instances
      - Area (um\ :sup:`2`)
    * - Function (synthesized cells, resized in place)
-     - 53,383
-     - 9,876.9
+     - 53,592
+     - 9,913.7
    * - Port buffers
-     - 628
-     - 45.8
+     - 636
+     - 46.4
    * - Repair buffers and rebuilt logic
-     - 4,762
-     - 402.6
+     - 5,403
+     - 476.3
    * - Hold cells
-     - 657
-     - 50.4
+     - 464
+     - 34.4
    * - Clock tree
-     - 1,135
-     - 262.8
+     - 1,500
+     - 321.2
    * - Taps and row ends
      - 5,221
      - 152.2
    * - Spare cells
-     - 1,543
-     - 201.0
+     - 1,455
+     - 190.5
 
 Seed-list depth
 ---------------

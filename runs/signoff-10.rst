@@ -161,8 +161,9 @@ on this layout::
    pass  spares: reach          16905 registers (139 on pclk), worst 22.30 um (NOR3x1 from u_histogram.gen_live[108].energy[6]$_DFF_P_), bound 25.0 um
    pass  spares: scan           132 spare flops, 0 in the chain list
 
-The spares are 1.74% of the other standard cells' area
-(``scripts/instance_count.py``). Of the register endpoints, 99.8% have at
+The spares are 1.77% of the 10,792.0 um\ :sup:`2` of the other standard
+cells, taps left out as the sign-off counts them (1.74% with the taps, as
+``scripts/instance_count.py`` gives it). Of the register endpoints, 99.8% have at
 least 140 ps of setup slack at SS in ``func`` (``setup_share_func_slow.rpt``
 of ``make closure-report``), against 96.3% in release 1.3.
 

@@ -136,7 +136,7 @@ release 1.3's; *Run signoff-9* and *Run signoff-7* hold the earlier releases'.
 | Sector 5 to sector 0 link | one cycle | setup +257.6 ps (SS), hold +189.4 ps (FF), on the specified route | `make wrap-link` on the views of signoff-10 |
 | Size | about 50,000 instances | 53,877 synthesized cells, 63,050 placed (taps left out) with tree, repair, hold and 1,455 spare cells (*Combahee-CLU plan*, section Size) | signoff-10, `scripts/instance_count.py` |
 | Outline | 52% at the start, east-west 1.6 times north-south, die at most 32,900 um2 | 52.1% at the start, die 228.960 x 143.100 um (1.600), 32,764 um2, release 1.1's die kept | signoff-10, `make check-floorplan` |
-| Spare cells | (plan) every register within 25 um of a spare of each kind | 63 groups, 1,455 cells, 190.5 um2 (1.74% of the other standard cells); farthest 22.3 um | `make check-floorplan-final` |
+| Spare cells | (plan) every register within 25 um of a spare of each kind | 63 groups, 1,455 cells, 190.5 um2 (1.77% of the other standard cells, taps left out); farthest 22.3 um | `make check-floorplan-final` |
 | Wire | none specified | 529,320 um routed | signoff-10 |
 | SLVT share | at most 25% of instances | 6.8% of the final layout (4,298 of 63,050 cells) | `make check-vt-final` |
 | Static IR drop | at most 2% per rail | 1.45% VDD, 1.38% VSS (pessimistic estimate, below) | signoff-10 |
