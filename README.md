@@ -242,9 +242,10 @@ owner-test depth proof with its self-test, the configuration-transfer
 testbench with its self-test, the counter-read and `STATUS` testbench across
 both resets with its self-test (`make reset-read`, `make reset-read-selftest`),
 the sign-off command's function checks (lock, design, bench, coverage,
-mutants) and its early constraint check on the placed design. It took 17.0
-minutes on a clean clone of commit `83780a4` beside the whole sign-off of run
-signoff-10 and the project's scripts.
+mutants) and its early constraint check on the placed design. It took 17.7
+minutes on a clean clone of commit `6269e1d` with nothing else running on the
+machine, and 17.0 minutes on a clean clone of `83780a4` beside the whole
+sign-off of run signoff-10 and the project's scripts.
 
 `make signoff` builds the block from the checkout to GDS and its hand-off
 views (`make handoff`: GDS, LEF, Liberty at the slow and fast corners,
